@@ -5,7 +5,7 @@ CHECKS_CASES := $(CHECKS_ROOT)/tests/cases
 CHECKS_PYTHON ?= python3
 CHECKS_OPENROAD_PYTHON ?= openroad -python -no_init -no_splash -exit
 
-.PHONY: four-state four-state-selftest vt-share vt-share-selftest
+.PHONY: four-state four-state-selftest vt-share vt-share-selftest scan-shift scan-shift-selftest
 
 # FOUR-STATE SIMULATION
 four-state:
@@ -36,3 +36,26 @@ vt-share-selftest:
 	  > $(CHECKS_BUILD)/vt_share_heavy.txt
 	grep -q "^VT-SHARE FAIL: SLVT is 27.27% of 11 logic cells, above 25%" $(CHECKS_BUILD)/vt_share_heavy.txt
 	@echo "vt-share-selftest: the check passes the case at the limit and fails the heavy one"
+
+# SCAN SHIFT SIMULATION
+SCAN_SHIFT_NETLIST ?= $(CHECKS_ROOT)/build/compositor/6_final.v
+SCAN_SHIFT_LIBERTY ?= $(FLOW_HOME)/platforms/asap7/lib/NLDM
+SCAN_SHIFT = $(CHECKS_PYTHON) $(CHECKS_DIR)/scan_shift.py --liberty $(SCAN_SHIFT_LIBERTY)
+SCAN_SHIFT_BAD = $(CHECKS_PYTHON) $(CHECKS_CASES)/scan_shift/make_bad_netlist.py
+
+scan-shift:
+	$(SCAN_SHIFT) $(SCAN_SHIFT_NETLIST) --build $(CHECKS_BUILD)/scan_shift
+
+# The bad netlists are derived from the good one. The swapped case crosses chains 3 and 5 mid-way, so that chain 3
+# ends on scan_out[5]. The held case ties SE of one flop in chain 5 low, which only the simulation can see.
+scan-shift-selftest:
+	mkdir -p $(CHECKS_BUILD)/scan_shift_bad
+	$(SCAN_SHIFT_BAD) --fault swap $(SCAN_SHIFT_NETLIST) $(CHECKS_BUILD)/scan_shift_bad/swapped.v
+	! $(SCAN_SHIFT) $(CHECKS_BUILD)/scan_shift_bad/swapped.v --build $(CHECKS_BUILD)/scan_shift_swapped \
+	  > $(CHECKS_BUILD)/scan_shift_swapped.txt
+	grep -q "^SCAN-SHIFT FAIL: chain 3 reaches scan_out\[5\] instead of scan_out\[3\]" $(CHECKS_BUILD)/scan_shift_swapped.txt
+	$(SCAN_SHIFT_BAD) --fault hold $(SCAN_SHIFT_NETLIST) $(CHECKS_BUILD)/scan_shift_bad/held.v
+	! $(SCAN_SHIFT) $(CHECKS_BUILD)/scan_shift_bad/held.v --build $(CHECKS_BUILD)/scan_shift_held \
+	  > $(CHECKS_BUILD)/scan_shift_held.txt
+	grep -q "^SCAN-SHIFT FAIL: chain 5 mismatch in " $(CHECKS_BUILD)/scan_shift_held.txt
+	@echo "scan-shift-selftest: the check fails the netlist with crossed chains and the one with a flop out of shift"
