@@ -1,6 +1,6 @@
 # STAGE COMMAND
 # From the clock tree on, the HB delay cells are free for hold repair, so these stages take the shorter bar list.
-FLOW_BACKEND_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+FLOW_BACKEND_ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(FLOW_DIR)/config.mk \
   WORK_HOME=$(FLOW_BUILD) \
   RESULTS_DIR=$(FLOW_BUILD) \

@@ -61,25 +61,34 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/detail_place_post.tcl
 export SCAN_CHAINS = 16
 
 # CLOCK TREE
-# An own trunk and H-tree carry clk_core from the southwest corner to four taps, and the stock builder grows the local
-# trees below them. The post hook balances the taps, reads the SDC again with the tree built, hangs the SRAM clock
-# pins on the register trees and repairs timing, so the stock repair after the tree is skipped.
+# An own trunk and H-tree carry clk_core from the southwest corner to four taps, and own three-level trees below them
+# end on the clock gates, cloned for each group of 16 registers, and on leaf buffers for the free registers. The stock
+# builder grows only the clk_noc tree. The post hook balances the branches, reads the SDC again with the tree built,
+# hangs the SRAM clock pins on the register trees and repairs timing, so the stock repair after the tree is skipped.
+# SLVT buffers carry the clock, and the gates stay LVT.
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts_trunk.tcl
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export CLOCK_TRUNK_CELL = BUFx16f_ASAP7_75t_L
-export CLOCK_TRUNK_PITCH = 100
+export CLOCK_TRUNK_CELL = BUFx16f_ASAP7_75t_SL
+export CLOCK_TRUNK_PITCH = 110
 export CLOCK_TRUNK_WIDTH = M6 0.16 M7 0.032
 export CLOCK_TRUNK_SPACING = M6 0.064 M7 0.064
-export CLOCK_TAP_CELL = BUFx16f_ASAP7_75t_L
-export CLOCK_GATE_CELL = ICGx3_ASAP7_75t_L
+export CLOCK_TAP_CELL = BUFx16f_ASAP7_75t_SL
+export CLOCK_GATE_CELL = ICGx5_ASAP7_75t_L
+export CLOCK_GATE_LOADS = 16
+export CLOCK_LEAF_CELL = BUFx12_ASAP7_75t_SL
+export CLOCK_LEAF_LOADS = 20
+export CLOCK_BRANCH_CELL = BUFx16f_ASAP7_75t_SL
+export CLOCK_BRANCH_LOADS = 12
+export CLOCK_SPLIT_CELL = BUFx16f_ASAP7_75t_SL
+export CLOCK_SPLITS = 4
+export CLOCK_GROUP_SPAN = 40
 export CLOCK_DELAY_CELL = BUFx4_ASAP7_75t_L
-export CLOCK_DELAY_STEP = 25
-export CLOCK_BRANCH_TOLERANCE = 10
+export CLOCK_DELAY_STEP = 30
 export CLOCK_SRAM_CELL = BUFx8_ASAP7_75t_L
 export CLOCK_SRAM_LEAD = 40
 export CLOCK_SRAM_REACH = 60
-export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_SL
 export CTS_CLUSTER_SIZE = 20
 export CTS_CLUSTER_DIAMETER = 30
 export CTS_BUF_DISTANCE = 60
@@ -89,6 +98,12 @@ export HOLD_SLACK_MARGIN = 10
 # Filler cells go in after detailed routing, so decap cells, whose shapes can break spacing to routed wires, are
 # left out.
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_layers.tcl
+# Hold is repaired at global route with 35 ps of margin. In run backend-1 the fast corner's hold on the routed
+# database came out up to 34 ps below the global-route estimate, and the router's own repair cannot be run on a
+# routed database yet (run repair-1).
+ifneq ($(filter do-5_1_grt,$(MAKECMDGOALS)),)
+export HOLD_SLACK_MARGIN = 35
+endif
 export FILL_CELLS = FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R \
   FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
 

@@ -23,8 +23,17 @@ proc output_of {inst} {
   return ""
 }
 
-# Register clock pins below a net, through buffers. With gates set, the walk also goes through clock gates.
-proc register_pins {net {gates 1}} {
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  error "cts_post.tcl: net [$net getName] has no driver"
+}
+
+# Register clock pins below a net, through buffers
+proc register_pins {net} {
   set pins {}
   set frontier [list $net]
   while {[llength $frontier]} {
@@ -36,7 +45,7 @@ proc register_pins {net {gates 1}} {
         }
         set inst [$iterm getInst]
         set master [$inst getMaster]
-        if {[$master isBlock] || (!$gates && [string match ICG* [$master getName]])} {
+        if {[$master isBlock]} {
           continue
         }
         if {[$master isSequential]} {
@@ -49,31 +58,6 @@ proc register_pins {net {gates 1}} {
     set frontier $next
   }
   return $pins
-}
-
-# Clock gates below a net, through buffers
-proc gates_below {net} {
-  set gates {}
-  set frontier [list $net]
-  while {[llength $frontier]} {
-    set next {}
-    foreach net $frontier {
-      foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} {
-          continue
-        }
-        set inst [$iterm getInst]
-        set name [[$inst getMaster] getName]
-        if {[string match ICG* $name]} {
-          lappend gates $inst
-        } elseif {[string match BUF* $name] && [set output [output_of $inst]] ne "" && [$output getNet] ne "NULL"} {
-          lappend next [$output getNet]
-        }
-      }
-    }
-    set frontier $next
-  }
-  return $gates
 }
 
 proc mean {values} {
@@ -89,80 +73,176 @@ foreach name $trunk_cells {
 }
 
 # BRANCH BALANCE
-# The stock builder balances each tree on its own, so the trees below the four taps, below clk_noc and below each
-# clock gate end at different depths. A branch is a clock gate with its registers, or a buffer on a tap or on clk_noc
-# that feeds only ungated registers. Delay buffers go in front of every branch whose registers see the clock, on
-# average, more than CLOCK_BRANCH_TOLERANCE earlier than the latest branch of the same clock did before any was added. The target stays fixed, because the
-# added buffers load the shared nets and move the latest branch too. The first round guesses CLOCK_DELAY_STEP for a
-# buffer, and later rounds use the step measured so far.
+# Each tree is built from the netlist's geometry, so the branches do not all end at the same time. A branch is a
+# clock gate with its registers, or the free registers on one leaf net. Each branch whose registers see the clock, on
+# average, earlier than the latest branch of the same clock did before any was added gets as many delay buffers as
+# fit whole into the difference, so that no branch ends up later than the target. The target stays fixed, because
+# the added buffers move the other branches a little too. The first round guesses CLOCK_DELAY_STEP for a buffer.
+# The stock builder built no net, so it did not mark the clocks as propagated. The timer sees the change only once
+# the parasitics are estimated again.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
 set roots [dict create clk_noc [list [[$block findBTerm clk_noc] getNet]]]
 foreach tap [lsearch -all -inline -regexp $trunk_cells {^clock_tap_[a-z]+_[a-z]+$}] {
   dict lappend roots clk_core [[output_of [$block findInst $tap]] getNet]
 }
+
+# Branches below a root: each clock gate, moved as its clock pin, and each leaf net's free registers, moved together
+proc branches_below {root clock} {
+  set branches {}
+  set frontier [list $root]
+  while {[llength $frontier]} {
+    set next {}
+    foreach net $frontier {
+      set free {}
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[$master isBlock]} {
+          continue
+        }
+        if {[string match ICG* [$master getName]]} {
+          dict set branches [$inst getName] [list $clock [list $iterm] [register_pins [[$inst findITerm GCLK] getNet]]]
+        } elseif {[$master isSequential]} {
+          lappend free $iterm
+        } elseif {[set output [output_of $inst]] ne "" && [$output getNet] ne "NULL"} {
+          lappend next [$output getNet]
+        }
+      }
+      # A leaf buffer that drives only free registers is delayed at its input, so that the delay buffers never
+      # drive the registers themselves.
+      if {![llength $free]} {
+        continue
+      }
+      set moved $free
+      if {$net ne $root && [llength $free] == [llength [$net getITerms]] - 1} {
+        set driver [[driver_of $net] getInst]
+        if {[string match BUF* [[$driver getMaster] getName]]} {
+          set moved [list [$driver findITerm A]]
+        }
+      }
+      dict set branches "leaf [$net getName]" [list $clock $moved $free]
+    }
+    set frontier $next
+  }
+  return $branches
+}
+
 set branches {}
 dict for {clock nets} $roots {
   foreach root $nets {
-    foreach gate [gates_below $root] {
-      dict set branches [$gate getName] [list $clock [$gate findITerm CLK] [register_pins [[$gate findITerm GCLK] getNet]]]
-    }
-    foreach iterm [$root getITerms] {
-      set inst [$iterm getInst]
-      if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} {
-        continue
-      }
-      set below [[output_of $inst] getNet]
-      if {![llength [gates_below $below]] && [llength [register_pins $below 0]]} {
-        dict set branches [$inst getName] [list $clock $iterm [register_pins $below 0]]
-      }
-    }
+    set branches [dict merge $branches [branches_below $root $clock]]
   }
 }
 
-set tolerance $::env(CLOCK_BRANCH_TOLERANCE)
 set step $::env(CLOCK_DELAY_STEP)
 set delay_master [[ord::get_db] findMaster $::env(CLOCK_DELAY_CELL)]
 set added_total 0
 set delays 0
 set previous {}
-for {set round 1} {$round <= 4} {incr round} {
+set own_step {}
+set added {}
+set chains {}
+set settled {}
+for {set round 1} {$round <= 5} {incr round} {
   sta::worst_slack_cmd max
   set means {}
   dict for {name branch} $branches {
-    lassign $branch clock pin pins
+    lassign $branch clock moved pins
     if {[llength $pins]} {
       dict set means $name [mean [lmap pin $pins {arrival_ps $pin}]]
     }
   }
+
+  # A buffer's delay depends on what it drives, so a branch whose own buffers were slower than the average keeps
+  # their step.
   if {$delays} {
     set gained 0.0
     dict for {name count} $previous {
-      set gained [expr {$gained + [dict get $means $name] - [dict get $before $name]}]
+      set gain [expr {[dict get $means $name] - [dict get $before $name]}]
+      dict set own_step $name [expr {max(5.0, $gain / $count)}]
+      set gained [expr {$gained + $gain}]
     }
     set step [expr {max(5.0, $gained / $delays)}]
   }
   foreach clock [dict keys $roots] {
-    set clock_means [lmap name [dict keys $means] {
-      expr {[lindex [dict get $branches $name] 0] eq $clock ? [dict get $means $name] : [continue]}
+    set clock_names [lmap name [dict keys $means] {
+      expr {[lindex [dict get $branches $name] 0] eq $clock ? $name : [continue]}
     }]
+    set clock_means [lmap name $clock_names {dict get $means $name}]
     if {$round == 1} {
       dict set target $clock [tcl::mathfunc::max {*}$clock_means]
     }
     puts [format "Branch balance, round %d, %s: %d branches, means from %.1f to %.1f ps, target %.1f ps, step %.1f ps" \
       $round $clock [llength $clock_means] [tcl::mathfunc::min {*}$clock_means] \
       [tcl::mathfunc::max {*}$clock_means] [dict get $target $clock] $step]
+    set latest [lrange [lsort -real -decreasing -index 1 [lmap name $clock_names {list $name [dict get $means $name]}]] 0 2]
+    foreach entry $latest {
+      lassign $entry name mean_ps
+      puts [format "  latest %.1f ps, %d delay buffers: %s" $mean_ps \
+        [expr {[dict exists $added $name] ? [dict get $added $name] : 0}] $name]
+    }
   }
+
+  # A branch that now ends later than its target loses its last delay buffer and is left as it is.
+  set removed 0
+  dict for {name mean_ps} $means {
+    lassign [dict get $branches $name] clock moved
+    if {$mean_ps <= [dict get $target $clock] || ![dict exists $chains $name] || [dict exists $settled $name]} {
+      continue
+    }
+    set last [lindex [dict get $chains $name] end]
+    set feed [[$last findITerm A] getNet]
+    set out [[$last findITerm Y] getNet]
+    foreach pin $moved {
+      $pin disconnect
+      $pin connect $feed
+    }
+    odb::dbInst_destroy $last
+    odb::dbNet_destroy $out
+    dict set chains $name [lrange [dict get $chains $name] 0 end-1]
+    dict set settled $name 1
+    incr removed
+  }
+  if {$removed} {
+    puts "Branch balance, round $round: took the last delay buffer off $removed branches that ended late"
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+    dict for {name branch} $branches {
+      lassign $branch clock moved pins
+      if {[llength $pins]} {
+        dict set means $name [mean [lmap pin $pins {arrival_ps $pin}]]
+      }
+    }
+  }
+
+  # The last round only checks.
+  if {$round == 5} {
+    break
+  }
+
+  # The first round puts at most one buffer on a branch, to measure its step.
   set before $means
   set previous {}
   set delays 0
   dict for {name mean_ps} $means {
-    lassign [dict get $branches $name] clock pin
-    set deficit [expr {[dict get $target $clock] - $mean_ps}]
-    if {$deficit <= $tolerance} {
+    lassign [dict get $branches $name] clock moved
+    if {[dict exists $settled $name]} {
       continue
     }
-    set count [expr {max(1, int(($deficit - $tolerance / 2.0) / $step))}]
-    set feed [$pin getNet]
-    set box [[$pin getInst] getBBox]
+    set branch_step [expr {[dict exists $own_step $name] ? max([dict get $own_step $name], $step) : $step}]
+    set count [expr {int(floor(([dict get $target $clock] - $mean_ps) / $branch_step))}]
+    if {$round == 1} {
+      set count [expr {min($count, 1)}]
+    }
+    if {$count <= 0} {
+      continue
+    }
+    set feed [[lindex $moved 0] getNet]
+    set box [[[lindex $moved 0] getInst] getBBox]
     for {set index 0} {$index < $count} {incr index} {
       set delay [odb::dbInst_create $block $delay_master "clock_delay_[incr added_total]"]
       $delay setLocation [$box xMin] [$box yMin]
@@ -173,10 +253,14 @@ for {set round 1} {$round <= 4} {incr round} {
       [$delay findITerm A] connect $feed
       [$delay findITerm Y] connect $net
       set feed $net
+      dict lappend chains $name $delay
     }
-    $pin disconnect
-    $pin connect $feed
+    foreach pin $moved {
+      $pin disconnect
+      $pin connect $feed
+    }
     dict set previous $name $count
+    dict incr added $name $count
     incr delays $count
   }
   if {!$delays} {
@@ -265,14 +349,6 @@ proc ungated_points {register_pins} {
   return [lsort -unique $points]
 }
 
-proc driver_of {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  error "cts_post.tcl: net [$net getName] has no driver"
-}
 
 proc distance {pin point} {
   set a [$pin getBBox]

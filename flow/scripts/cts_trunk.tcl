@@ -98,6 +98,78 @@ foreach inst $srams {
 }
 puts "Clock trunk: took $sram_count SRAM clock pins off [$core_clock getName]"
 
+# CLOCK GATE CLONES
+# A clock gate that drives more than CLOCK_GATE_LOADS registers is split into clones, one for each group of nearby
+# registers, found by halving the group's box along its longer side. Every clone shares the gate's enable and test
+# enable and hangs on the tree as one sink, so the gate becomes the last stage before its registers. The gated and the
+# free registers then see the same number of tree levels, and no tree is needed below a gate.
+proc split_by_location {pins limit {span 1e9}} {
+  if {[llength $pins] <= 1} {
+    return [list $pins]
+  }
+  set xs [lmap pin $pins {lindex [centre_of [$pin getInst]] 0}]
+  set ys [lmap pin $pins {lindex [centre_of [$pin getInst]] 1}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $pins] <= $limit && $width + $height <= $span} {
+    return [list $pins]
+  }
+  set axis [expr {$width >= $height ? 0 : 1}]
+  set sorted [lsort -real -index 1 [lmap pin $pins {list $pin [lindex [centre_of [$pin getInst]] $axis]}]]
+  set half [expr {[llength $sorted] / 2}]
+  set first [lmap entry [lrange $sorted 0 [expr {$half - 1}]] {lindex $entry 0}]
+  set second [lmap entry [lrange $sorted $half end] {lindex $entry 0}]
+  return [concat [split_by_location $first $limit $span] [split_by_location $second $limit $span]]
+}
+
+proc mean_location {pins} {
+  set xs [lmap pin $pins {lindex [centre_of [$pin getInst]] 0}]
+  set ys [lmap pin $pins {lindex [centre_of [$pin getInst]] 1}]
+  return [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+}
+
+proc place_at {inst x y} {
+  set units [[ord::get_db_block] getDbUnitsPerMicron]
+  $inst setLocation [expr {round($x * $units)}] [expr {round($y * $units)}]
+  $inst setPlacementStatus PLACED
+}
+
+set gate_loads $::env(CLOCK_GATE_LOADS)
+set clone_count 0
+set split_gates 0
+foreach gate [$block getInsts] {
+  if {![string match ICG* [[$gate getMaster] getName]]} {
+    continue
+  }
+  set gated_net [[$gate findITerm GCLK] getNet]
+  set loads [lmap iterm [$gated_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  set groups [split_by_location $loads $gate_loads $::env(CLOCK_GROUP_SPAN)]
+  place_at $gate {*}[mean_location [lindex $groups 0]]
+  if {[llength $groups] == 1} {
+    continue
+  }
+  incr split_gates
+  set index 0
+  foreach group [lrange $groups 1 end] {
+    set name "[$gate getName]_clone_[incr index]"
+    set clone [odb::dbInst_create $block [$gate getMaster] $name]
+    $clone setSourceType TIMING
+    place_at $clone {*}[mean_location $group]
+    foreach pin {CLK ENA SE} {
+      [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
+    }
+    set net [odb::dbNet_create $block "${name}_gclk"]
+    $net setSigType CLOCK
+    [$clone findITerm GCLK] connect $net
+    foreach iterm $group {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    incr clone_count
+  }
+}
+puts "Clock gates: $split_gates gates split into $clone_count more clones of at most $gate_loads registers each"
+
 # SINKS BY QUADRANT
 # A lane's sinks go to the half that holds its SRAMs, and other sinks go by their x. A clock gate counts as many
 # sinks as it has registers behind it. In each half the lower half of the registers by height goes to the south tap
@@ -261,28 +333,94 @@ foreach net $trunk_nets {
   assign_ndr -ndr clock_trunk -net [$net getName]
 }
 
-# LOCAL TREES
-# The stock builder grows one tree below each tap, one below each clock gate and one for clk_noc. Given a list of
-# nets, it builds no tree behind a clock gate unless the gate's output is listed too. Each gate is resized to
-# CLOCK_GATE_CELL first, because an ICGx1 needs about 75 ps to drive the root of its tree. The list replaces the
-# flow's own arguments, so the clustering settings are repeated here.
+# CLK_NOC ROOT
+# clk_noc enters in the centre gap, beside its registers, and one root buffer at the pin drives its local tree.
 set noc_clock [[$block findBTerm clk_noc] getNet]
+set noc_box [[lindex [[$block findBTerm clk_noc] getBPins] 0] getBBox]
+set noc_x [microns [expr {([$noc_box xMin] + [$noc_box xMax]) / 2}]]
+set noc_y [expr {min([microns [$noc_box yMin]], $core_top - 1.0)}]
+set noc_sinks [lmap iterm [$noc_clock getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+set noc_root [clock_buffer clock_noc_root $::env(CLOCK_TAP_CELL) $noc_x $noc_y]
+load $noc_root $noc_clock
+set noc_net [clock_net clock_noc_root_out]
+drive $noc_root $noc_net
+foreach iterm $noc_sinks {
+  $iterm disconnect
+  $iterm connect $noc_net
+}
+lappend tap_nets [$noc_net getName]
+puts [format "Clock trunk: clk_noc root at (%.2f, %.2f) with %d sinks" $noc_x $noc_y [llength $noc_sinks]]
+
+# CLOCK GATE SIZE
+# Each gate is resized to CLOCK_GATE_CELL, because an ICGx1 is slow with a group of registers as its load.
 set gate_master [$db findMaster $::env(CLOCK_GATE_CELL)]
-set gated_nets {}
-foreach root [concat [lmap name $tap_nets {$block findNet $name}] [list $noc_clock]] {
+set gate_count 0
+foreach root [lmap name $tap_nets {$block findNet $name}] {
   foreach iterm [$root getITerms] {
     set inst [$iterm getInst]
     if {[$iterm isInputSignal] && [string match ICG* [[$inst getMaster] getName]]} {
-      lappend gated_nets [[[$inst findITerm GCLK] getNet] getName]
       $inst swapMaster $gate_master
+      incr gate_count
     }
   }
 }
-puts "Clock trunk: [llength $gated_nets] clock gates, now $::env(CLOCK_GATE_CELL)"
-set cts_args [list -sink_clustering_enable -balance_levels -repair_clock_nets -apply_ndr none \
-  -buf_list $::env(CTS_BUF_LIST) \
-  -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
-  -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
-  -distance_between_buffers $::env(CTS_BUF_DISTANCE) \
-  -clk_nets [join [concat $tap_nets $gated_nets [$noc_clock getName]]]]
-set ::env(CTS_ARGS) $cts_args
+puts "Clock trunk: $gate_count clock gates, now $::env(CLOCK_GATE_CELL)"
+
+# LOCAL TREES
+# Below each tap of clk_core, and below the clk_noc root, the tree has three levels. The free registers are grouped by location into leaf groups of at most
+# CLOCK_LEAF_LOADS, each on its own leaf buffer. The leaf buffers and the clock gates, which drive their own groups,
+# are grouped again into branches of at most CLOCK_BRANCH_LOADS, each on a branch buffer. The branch buffers are split
+# into CLOCK_SPLITS groups, each on a split buffer that the tap drives, so that no net of the tree spans a whole
+# quadrant. A group is also split while it spans more than CLOCK_GROUP_SPAN (width plus height). The stock builder's
+# binary tree put three or four levels below a tap, at about 40 ps a level, with long wires at the last one.
+proc hang_group {name master pins feed} {
+  lassign [mean_location $pins] x y
+  set buffer [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] $name]
+  $buffer setSourceType TIMING
+  place_at $buffer $x $y
+  set net [clock_net "${name}_out"]
+  drive $buffer $net
+  load $buffer $feed
+  foreach pin $pins {
+    $pin disconnect
+    $pin connect $net
+  }
+  return [$buffer findITerm A]
+}
+
+set leaf_count 0
+set branch_count 0
+set split_count 0
+foreach name $tap_nets {
+  set tap_net [$block findNet $name]
+  set free {}
+  set drivers {}
+  foreach iterm [$tap_net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      lappend drivers $iterm
+    } else {
+      lappend free $iterm
+    }
+  }
+  foreach group [split_by_location $free $::env(CLOCK_LEAF_LOADS) $::env(CLOCK_GROUP_SPAN)] {
+    lappend drivers [hang_group "clock_leaf_[incr leaf_count]" $::env(CLOCK_LEAF_CELL) $group $tap_net]
+  }
+  set branches {}
+  foreach group [split_by_location $drivers $::env(CLOCK_BRANCH_LOADS)] {
+    lappend branches [hang_group "clock_branch_[incr branch_count]" $::env(CLOCK_BRANCH_CELL) $group $tap_net]
+  }
+  set limit [expr {int(ceil([llength $branches] / double($::env(CLOCK_SPLITS))))}]
+  foreach group [split_by_location $branches $limit] {
+    hang_group "clock_split_[incr split_count]" $::env(CLOCK_SPLIT_CELL) $group $tap_net
+  }
+}
+puts "Clock trunk: $split_count split, $branch_count branch and $leaf_count leaf buffers below [llength $tap_nets] taps"
+
+# STOCK BUILDER
+# Every clock net is built by now. The builder is handed only the clk_core port net, whose single sink is the first
+# trunk buffer, and it leaves such a net alone. The list replaces the flow's own arguments.
+set ::env(CTS_ARGS) [list -sink_clustering_enable -apply_ndr none -buf_list $::env(CTS_BUF_LIST) \
+  -clk_nets [$core_clock getName]]
