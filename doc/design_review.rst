@@ -3,7 +3,9 @@ Design review
 
 The plan was reviewed before design work against the requirements alone. Each row below is a fault shown with a
 concrete case, the fix now in doc/specification.rst or doc/interface.rst, and the test or run that covers it. Rows 1
-to 11 come from the first review, and rows 12 to 16 from a second reading of the fixed plan. Testbench runs are named
+to 11 come from the first review, rows 12 to 16 from a second reading of the fixed plan, and rows 17 to 23 from a
+review of the changed clock plan (cloned gates, own trees below the taps), worked on the database of its first clock
+tree stage at placement estimates. Testbench runs are named
 as in the specification.
 
 .. list-table::
@@ -131,3 +133,55 @@ as in the specification.
        mean arrival.
      - ``signoff run --early`` at placement holds the SDC's budgets. Slack and clock latencies at the ports are judged
        only by the whole sign-off run on the routed database, which has not been run yet.
+   * - 17
+     - The latest clk_core sink arrives at 365.1 ps at the slow corner before routing (an SRAM pin, the latest
+       register 363.7 ps), against the 350 ps limit. The trunk and H-tree take 198 ps, balancing to the latest branch
+       adds no margin, and the kit update's wire capacitance would add about 9 ps.
+     - serious
+     - Not fixed in this pass. The next tree shortens the latest paths (tap positions at the sink centres, stronger
+       split and branch buffers on late branches) instead of delaying early ones, and the specification budgets OCV,
+       routing and the kit update.
+     - own clock-tree check on the routed database; clock-tree check on the ECO database
+   * - 18
+     - Branches are balanced on placement estimates only. The flip-flops spread 34.6 ps at the tree stage, and in run
+       backend-1 branches balanced within 28 ps spread 190 ps once routed. Leaf clock nets route on M2 to M4.
+     - serious
+     - Partly fixed: the new tree has no builder trees below gates, and balancing no longer overshoots. A second
+       balance after global route is still to come.
+     - own clock-tree check on the routed database
+   * - 19
+     - Four of the twelve SRAM clock pins arrive after their own input registers (lead -15.2 ps) instead of 40 ps
+       ahead, because within 60 um of those pins only points at about 300 ps exist and the SRAM's own buffer adds
+       54 ps.
+     - serious
+     - Not fixed in this pass. Each SRAM pin is to be fed from a split-level point, and the post hook is to fail on a
+       lead outside 30 to 50 ps.
+     - SRAM clock lines of the clock-tree log; own clock-tree check (SRAM rows)
+   * - 20
+     - The kit-update ECO swaps cells and repairs data paths only, so nothing brings the clock back inside its limits
+       once the wires are heavier (insertion 365.1 to 373.7 ps, estimated). No tree cell is barred by the update (the
+       gates are LVT ICGx5, the tree buffers SLVT BUFx16f and BUFx12, the flops LVT).
+     - serious
+     - Open for the ECO: a clock step that upsizes buffers on the latest path, or margin at freeze.
+     - clock-tree check on the ECO database, barred-cell count
+   * - 21
+     - The cloned gates share their enable nets: one AND4x1 drives 36 to 39 gates of a return-FIFO entry with
+       118 fF against 46 fF, and 806 enable and 995 test-enable pins exceed the 320 ps slew limit at the tree stage.
+     - serious
+     - The design repair at global route buffers these nets. Whether it holds on the routed database is judged by
+       sign-off's slew, capacitance and gating checks.
+     - sign-off electrical and slack (gating) items
+   * - 22
+     - Chains stitched by location cross branches whose arrivals differ by up to 37 ps at the fast corner, so hold
+       repair put 5,050 HB cells on the tree-stage database, 3,715 of them only on scan inputs, and a 35 ps margin at
+       global route asks for more.
+     - moderate
+     - Not fixed in this pass: restitching after the tree by clock group, from later to earlier branches, is the
+       next step.
+     - count of hold cells at scan inputs; sign-off hold at the fast corner; scan shift simulation
+   * - 23
+     - The specification still called the clock buffers LVT and counted 86 gates and 1,094 gate cells; the netlist
+       has 88 gates and 1,096 gate cells, and 1,347 delay buffers stay after balancing.
+     - minor
+     - Corrected in the specification.
+     - this review

@@ -313,8 +313,26 @@ as follows:
   0.432 um and the height to steps of 2.16 um (rows of 0.27 um and M4 tracks of 0.048 um), which gives a core of
   323.136 um x 162.000 um (52,348 um2, 53.9%) and, with a margin of 2.16 um, a die of 327.456 um x 166.320 um.
 
-The plan sized the core at 302 um x 151 um from an estimate of 7,000 um2 of cells. Trial synthesis replaced it, and
-the outline is frozen at RTL freeze from the figures of that run.
+The plan sized the core at 302 um x 151 um from an estimate of 7,000 um2 of cells. Trial synthesis replaced it.
+
+The RTL is frozen from commit 6d6eb18, the last commit that changed ``rtl/``. Its floorplan (run place-4) fixes the
+outline, which joins the locked limits:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - outline
+     - width
+     - height
+   * - die
+     - 327.456 um
+     - 166.320 um
+   * - core
+     - 323.136 um
+     - 162.000 um
+
+From the freeze on, an RTL change needs a reason from a report, a review or a failing test, written in its commit.
 
 .. list-table::
    :header-rows: 1
@@ -351,36 +369,72 @@ macro orientation, scan chains and routing layers.
 Clocks
 ------
 
-``clk_core`` enters at the southwest corner, where the chip's clock spine ends. A buffered trunk on M6 and M7, with a
-double-width, double-space rule, runs about 230 um to the core centre, and an H-tree of four taps feeds the local trees.
-The taps lie in the south band and in the macro channels, never over an SRAM. Below the taps the stock tree builder
-makes the local trees with gated and free sinks together, because a hand-built tree with a gate on every bank
-leaves the gated branches unbalanced.
+``clk_core`` enters at the southwest corner, where the chip's clock spine ends. A buffered trunk of two SLVT BUFx16f
+stages about 110 um apart runs east along the south edge and north up the centre line to the root of an H-tree,
+216 um in all, and the root drives four taps, one for each quadrant. The south taps stand in the south band and the
+north taps in the middle channel of each half of the SRAM row, never over an SRAM. The trunk routes on M6 and M7
+under a non-default rule with double spacing. The double width of the plan is not legal there, because the deck
+forbids M6 and M7 widths that are even multiples of the minimum (M6.W.3, M7.W.3), so the rule takes 0.16 um on M6 and
+the minimum width on M7, where a wider wire also breaks V6.M7.AUX.2 at its vias.
+
+Below each tap our own tree has three levels of SLVT buffers, each level a set of groups found by halving the sinks'
+box along its longer side:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - level
+     - contents
+   * - split
+     - four BUFx16f below each tap, so that no net of the tree spans a whole quadrant
+   * - branch
+     - BUFx16f, each driving at most 12 leaf buffers and clock gates
+   * - last
+     - a clock gate (ICGx5) for up to 16 gated registers, or a leaf buffer (BUFx12) for up to 20 free registers,
+       each group within 40 um (width plus height)
+
+Every clock gate of the netlist is cloned for each group of its registers, and each clone shares the gate's enable
+and test enable. So gated and free registers see the same number of stages, and no tree hangs below a gate. The 88
+gates of the netlist become 1,096 gate cells. ``clk_noc`` gets the same kind of tree from a root buffer at its pin in
+the centre gap, and the stock tree builder builds nothing.
+
+After the tree, each branch (a gate with its registers, or a leaf buffer with its registers) whose registers see the
+clock earlier on average than the latest branch of its clock gets delay buffers (BUFx4) in front of it, as many as fit
+whole into the difference. The first round places at most one buffer on a branch, later rounds use the step measured
+on that branch, and a branch that ends up later than the target loses its last buffer again.
+
+The plan let the stock builder grow the local trees below the taps. Its binary tree put three or four levels between
+a tap and a gate, and a tree below each gate added more, which gave 646 ps of insertion and 239 ps of skew in run
+backend-1. The structure above was chosen at the tree stage from the arrivals of eight variants (run cts-1). The
+insertion delay of the chosen structure, at the latest register of the slow corner with placement parasitics before
+balancing, is made up as follows:
 
 .. list-table::
    :header-rows: 1
    :widths: 50 20
 
-   * - insertion delay
-     - budget
-   * - port driver
-     - 30 ps
-   * - trunk (BUFx16f stages about 100 um apart)
-     - 80 ps
-   * - H-tree to the taps
-     - 40 ps
-   * - local trees
-     - 160 ps
-   * - total, against the 350 ps limit
-     - 310 ps
+   * - stage
+     - arrival at its output
+   * - port driver and first trunk buffer
+     - 29 ps
+   * - second trunk buffer and H-tree root
+     - 132 ps
+   * - H-tree wires and tap
+     - 196 ps
+   * - split buffer
+     - 255 ps
+   * - branch buffer
+     - 300 ps
+   * - clock gate, at the register
+     - 353 ps
 
-The 40 ps left over covers the 5% late derate on the whole path, about 16 ps, with 24 ps to spare. Skew is at most 80
-ps over all sinks, SRAM clock pins included. The SRAMs have only a typical view, with a 50 ps hold time and a 10%
-derate at every corner. We hang their clock pins on the register tree at a point about 40 ps ahead of their input
-registers, which spends half of the skew budget, so the flip-flops' own spread is held to 40 ps. The offset covers
-most of the derated 55 ps hold time and leaves few hold buffers on the SRAM inputs.
+The plan's budget of 310 ps had no level between the taps and the gates. Skew is at most 80 ps over all sinks, SRAM
+clock pins included. The SRAMs have only a typical view, with a 50 ps hold time and a 10% derate at every corner. We
+hang their clock pins on the register tree at a point about 40 ps ahead of their input registers, which spends half of
+the skew budget, so the flip-flops' own spread is held to 40 ps. The offset covers most of the derated 55 ps hold time
+and leaves few hold buffers on the SRAM inputs.
 
-``clk_noc`` is a small local tree in the centre gap.
 
 Port budgets count from the mean clock arrival at the registers, so the insertion delay cancels out of them. What the
 port budgets leave inside the block:
@@ -415,9 +469,13 @@ in the clk_core domain, so a load takes 808 shift cycles, or 8.1 us at 100 MHz.
 
 Flops are swapped to SDFH and stitched by location with our own script, because scan replacement fails on ASAP7. Clock
 gates are ``clock_gate`` wrappers around an ICG cell with its test enable on ``scan_en``, one for each register bank
-with an enable (capture registers, write-data registers, configuration, FIFO entries, pipeline stages). We keep banks
-large, so that the block has tens of gates rather than hundreds. Each gate drives a buffered subtree, since an ICGx1
-meets the 60 ps clock slew limit only up to about 14 clock pins.
+with an enable (capture registers, write-data registers, configuration, FIFO entries, pipeline stages). The RTL keeps
+banks large, so that the netlist has tens of gates rather than hundreds, and the clock tree clones each gate for every
+group of 16 registers (see Clocks).
+
+The chains are checked by our own simulation, which traces each chain in the routed netlist and shifts a
+pseudo-random pattern in and out of it on its own clock. Every stage inverts, so a chain of even length passes the
+pattern unchanged and one of odd length inverts it.
 
 Power
 -----
@@ -458,7 +516,8 @@ take about 50 ps more from a full-length path, so a clk_core stage has about 830
 to 30 ps of setup margin held back for the kit update's heavier wires, and trial placement must come within 5% of the
 period. Hold uses 8 ps of uncertainty and is also met at the fast corner.
 
-- Flip-flops and clock buffers are LVT.
+- Flip-flops, clock gates and the delay buffers of the clock tree are LVT. The buffers of the trunk and the trees
+  below the taps are SLVT, 438 cells in all.
 - Logic is RVT and LVT, with SLVT only on paths that need it, at most 25% of the cells.
 - The platform's bar on ``*xp*`` cells stays, except for the HB delay cells that hold repair needs.
 
@@ -515,7 +574,9 @@ data from the address and answers with the assumed latency. It checks each burst
      - ``pix_ready`` stalls against the output FIFO and credits
    * - ``slow_noc``
      - reads answered after 1.4 to 1.8 us, slower than the assumed latency, so that line starts are delayed and
-       ``late_line`` is set
+       ``late_line`` is set; then, after a core reset, layer 1 alone with slow periphery reads and an inset row of 5
+       bursts, so that its queue holds 11 bursts ending in an inset burst when a periphery burst is pushed, and a P1
+       fill whose inset row lands before a line without inset, which must wait for the fill
    * - ``rresp``
      - ``rresp`` errors
    * - ``commands``

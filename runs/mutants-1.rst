@@ -44,13 +44,13 @@ inset's top edge). The survivors of this run, and why each is left:
      - Extra inset reads right of the inset, weighted by zero in the seam blender and made in the read slot, so no
        output changes.
    * - 99
-     - layer 1 queue entry 5
-     - Needs layer 1's queue at 6 entries of mixed kinds when a burst is pushed. Not reached, even with layer 1's
-       periphery slow. Open.
+     - layer 1 queue entry 10
+     - Needs layer 1's queue at 11 entries, the last of the other kind, when a burst is pushed. Not reached, even with
+       layer 1's periphery slow. Caught since by the third part of ``slow_noc`` (run mutants-2).
    * - 102
      - job 4 (layer 1 P1) marks its slot valid early
      - The raster may start early, but the write-behind data still lands before the read. Not reached at 5 us
-       latency. Open.
+       latency. Caught since by the third part of ``slow_noc`` (run mutants-2).
    * - 105
      - inset offset compare
      - Proved equivalent in an earlier run, undecided within the time limit in this one.
