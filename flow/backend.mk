@@ -34,7 +34,7 @@ FLOW_FINISH_INPUTS = --after route --sections FINISHING
 # placed database already in FLOW_BUILD, as a copy of another build folder needs.
 FLOW_PLACED ?= place
 
-.PHONY: cts global-route route finish clock-tree-arrivals clock-tree-check clock-tree-check-selftest
+.PHONY: cts global-route route finish route-picture clock-tree-arrivals clock-tree-check clock-tree-check-selftest
 
 # STAGES
 cts: $(FLOW_PLACED)
@@ -85,3 +85,10 @@ clock-tree-check-selftest: clock-tree-arrivals
 	  > $(FLOW_BUILD)/reports/clock_tree_cut_result.txt
 	grep -q "^CLOCK-TREE FAIL: the arrivals end without their end line" $(FLOW_BUILD)/reports/clock_tree_cut_result.txt
 	@echo "clock-tree-check-selftest: the judge fails a tight limit, a missing file and a file cut short"
+
+# PICTURE
+# The routed picture is committed under runs/pictures, drawn from the final GDS.
+route-picture:
+	mkdir -p $(FLOW_ROOT)/runs/pictures
+	QT_QPA_PLATFORM=offscreen klayout -zz -r $(FLOW_DIR)/scripts/route_picture.py -rd gds=$(FLOW_BUILD)/6_final.gds \
+	  -rd out=$(FLOW_ROOT)/runs/pictures/compositor_route.png

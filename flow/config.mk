@@ -98,11 +98,12 @@ export HOLD_SLACK_MARGIN = 10
 # Filler cells go in after detailed routing, so decap cells, whose shapes can break spacing to routed wires, are
 # left out.
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_layers.tcl
-# Hold is repaired at global route with 35 ps of margin. In run backend-1 the fast corner's hold on the routed
-# database came out up to 34 ps below the global-route estimate, and the router's own repair cannot be run on a
-# routed database yet (run repair-1).
+# Hold is repaired at global route with 20 ps of margin. In run backend-1 the fast corner's hold on the routed
+# database came out up to 34 ps below the global-route estimate, and a repair on the routed database does not work
+# yet (run repair-1). A margin of 35 ps left 12,196 endpoints to repair, mostly scan inputs, at under one buffer a
+# step, which would have taken hours (run route-1).
 ifneq ($(filter do-5_1_grt,$(MAKECMDGOALS)),)
-export HOLD_SLACK_MARGIN = 35
+export HOLD_SLACK_MARGIN = 20
 endif
 export FILL_CELLS = FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R \
   FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL

@@ -15,7 +15,7 @@ FLOW_DONT_USE := *x1p*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* DFFLQx4_ASAP7* $(FLOW_BAR
 # the clock tree is what needs them.
 FLOW_DONT_USE_PLACE := $(FLOW_DONT_USE) HB*xp67_ASAP7*
 
-FLOW_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+FLOW_ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(FLOW_DIR)/config.mk \
   WORK_HOME=$(FLOW_BUILD) \
   RESULTS_DIR=$(FLOW_BUILD) \

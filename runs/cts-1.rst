@@ -90,7 +90,7 @@ What we took from it
 --------------------
 
 - Every clock gate is cloned for each group of at most 16 nearby registers, so that a gate is the last stage before
-  its registers and no tree hangs below it. The 86 gates of the netlist become 1,094 ICGx5 cells. Gated and free
+  its registers and no tree hangs below it. The 88 gates of the netlist become 1,096 ICGx5 cells. Gated and free
   registers then see the same number of stages: at the latest register of variant g, the medians of gate-driven and
   leaf-driven registers were 310 and 312 ps.
 - Our own tree below each tap has three levels of SLVT buffers (split, branch, leaf), each a group found by halving
