@@ -98,13 +98,10 @@ export HOLD_SLACK_MARGIN = 10
 # Filler cells go in after detailed routing, so decap cells, whose shapes can break spacing to routed wires, are
 # left out.
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_layers.tcl
-# Hold is repaired at global route with 20 ps of margin. In run backend-1 the fast corner's hold on the routed
-# database came out up to 34 ps below the global-route estimate, and a repair on the routed database does not work
-# yet (run repair-1). A margin of 35 ps left 12,196 endpoints to repair, mostly scan inputs, at under one buffer a
-# step, which would have taken hours (run route-1).
-ifneq ($(filter do-5_1_grt,$(MAKECMDGOALS)),)
-export HOLD_SLACK_MARGIN = 20
-endif
+# Hold is repaired at global route with the same 10 ps of margin as after the tree. Run backend-1's routed hold came
+# out up to 34 ps below the global-route estimate, but a larger margin is out of reach for the repair: 35 ps left
+# 12,196 endpoints and 20 ps 7,346, mostly scan inputs, fixed at about one buffer a step and 60 steps a minute (run
+# route-1). A repair on the routed database does not work yet (run repair-1).
 export FILL_CELLS = FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R \
   FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
 
