@@ -136,6 +136,9 @@ SRAM power assumption.
 Not yet done
 ------------
 
-- The outline comes from trial placement (run place-4) and may still move until RTL freeze.
-- Pin order, clock insertion and skew, power and IR drop have no measured figure yet.
-- The hand-off views and the kit update ECO have not been produced.
+- Clock insertion delay is 365.1 ps at the clock-tree stage of run route-1 (placement parasitics), over the 350 ps
+  limit, with 57.7 ps of skew. Routed figures follow from the clock-tree check on the final database.
+- Power and IR drop have been measured only on an older database (run signoff-dry-1): 104.4 mW at the typical
+  corner on the workload, and a VDD drop of 3.78%, which counts each SRAM at its Liberty power plus the 3.0 mW
+  assumed here.
+- The pin order report, the hand-off views and the kit update ECO have not been produced.
