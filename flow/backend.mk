@@ -34,7 +34,7 @@ FLOW_FINISH_INPUTS = --after route --sections FINISHING
 # placed database already in FLOW_BUILD, as a copy of another build folder needs.
 FLOW_PLACED ?= place
 
-.PHONY: cts global-route route finish route-picture clock-tree-arrivals clock-tree-check clock-tree-check-selftest
+.PHONY: cts global-route route finish route-picture routed-timing clock-tree-arrivals clock-tree-check clock-tree-check-selftest
 
 # STAGES
 cts: $(FLOW_PLACED)
@@ -92,3 +92,13 @@ route-picture:
 	mkdir -p $(FLOW_ROOT)/runs/pictures
 	QT_QPA_PLATFORM=offscreen klayout -zz -r $(FLOW_DIR)/scripts/route_picture.py -rd gds=$(FLOW_BUILD)/6_final.gds \
 	  -rd out=$(FLOW_ROOT)/runs/pictures/compositor_route.png
+
+# ROUTED TIMING
+# The flow's own view of setup and hold on the routed database, one corner a session. The sign-off run judges them.
+routed-timing:
+	for corner in slow fast; do \
+	  $(FLOW_BACKEND_ORFS) run FLOW_CHECK_DB=$(FLOW_BUILD)/6_final.odb ROUTED_SPEF=$(FLOW_BUILD)/6_final.spef \
+	    ROUTED_CORNER=$$corner RUN_SCRIPT=$(FLOW_DIR)/scripts/routed_timing.tcl \
+	    RUN_LOG_NAME_STEM=routed_timing_$$corner > /dev/null || exit 1; \
+	done
+	cat $(FLOW_BUILD)/reports/routed_timing_flow_slow.rpt $(FLOW_BUILD)/reports/routed_timing_flow_fast.rpt
