@@ -58,3 +58,18 @@ step 1,070 (771 buffers). With 20 ps it found 7,346 and was stopped at step 1,83
 stayed at -6.76 ps throughout (``u_axi_read_port/u_return_fifo/g_entry[3].stored[57]$_DFF_P_/SI``). The run went on
 with 10 ps, the margin used after the tree. Restitching the chains after the tree by clock branch (review table, row
 22) is the fix for the scan-input hold buffers.
+
+Detailed routing
+----------------
+
+The router converged to no violation in 4,414 s at 8 threads, with its pin access taking 12 minutes of it:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 22597.
+   [INFO DRT-0199]   Number of violations = 2292.
+   [INFO DRT-0199]   Number of violations = 1126.
+   [INFO DRT-0199]   Number of violations = 25.
+   [INFO DRT-0199]   Number of violations = 8.
+   [INFO DRT-0199]   Number of violations = 8.
+   [INFO DRT-0199]   Number of violations = 0.
