@@ -73,3 +73,36 @@ The router converged to no violation in 4,414 s at 8 threads, with its pin acces
    [INFO DRT-0199]   Number of violations = 8.
    [INFO DRT-0199]   Number of violations = 8.
    [INFO DRT-0199]   Number of violations = 0.
+
+Routed database
+---------------
+
+``make clock-tree-check`` on ``6_final.odb`` with its extracted SPEF, slow corner:
+
+.. code-block:: text
+
+   sinks                                     count    min ps   mean ps    max ps
+   flip-flops                                10418     261.2     284.2     326.2
+   SRAM clock pins                              12     248.8     275.3     297.7
+   clock gates (apart)                         762     224.5     250.8     277.7
+
+   insertion delay 326.2 ps at u_write_west/out_data\[73\]$_DFF_P_/CLK (limit 350 ps)
+   skew 77.3 ps from u_lane_1/u_line_buffer/u_sram_p0/u_macro/clk to u_write_west/out_data\[73\]$_DFF_P_/CLK (limit 80 ps)
+   CLOCK-TREE PASS: insertion delay 326.2 ps, skew 77.3 ps over 10418 flip-flops and 12 SRAM clock pins
+
+The routed tree is 39 ps faster than the placement estimate (clock wires on M6 and M7 with the trunk's wide M6 are
+below the M5 resistance of the estimate), and the flip-flops spread 64.9 ps against 34.6 ps estimated. The latest
+register is a write-branch register near the west end of the SRAM row.
+
+``make routed-timing`` (the flow's constraints, one corner a session, extracted parasitics):
+
+.. code-block:: text
+
+   corner  group       setup ps  setup TNS ps   hold ps  hold TNS ps
+   slow    clk_core         3.2           0.0      23.0          0.0
+   slow    clk_noc        218.2           0.0      20.8          0.0
+   fast    clk_core       224.5           0.0      -0.2         -0.2
+   fast    clk_noc        409.4           0.0      -2.2         -2.2
+
+After routing the database holds 87,623 logic cells, 22.00% SLVT, at 56.61% utilization. The sign-off run was not
+made on this database in this pass, so its timing by mode, IR drop, power, DRC and LVS are still to come.

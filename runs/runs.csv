@@ -5,5 +5,5 @@ place-3,2026-12-20,d06126d,e8883a1,detailed placement,-88.8,-9854.8,328.3,0.0,8.
 place-4,2026-12-20,6d6eb18,e8883a1,detailed placement,-14.1,-49.8,337.1,0.0,12.4,,,11314.9,54.26,78717,23.72,place-4.rst
 ci-1,2026-12-20,6d6eb18,3a8cd95,detailed placement (CI),-,-,-,-,-,,,11314.9,54.26,78717,23.72,ci-1.rst
 backend-1,2026-12-20,7c438e5,uncommitted back end,final (GDS),12.6,0.0,266.1,0.0,-23.7 (fast),0,0,,,,,backend-1.rst
-route-1,2026-12-21,6d6eb18,41850d0,global route (clock tree of 7e0a0ed),0.1,,,,7.4 (fast),0,,,56.38,86646,22.10,route-1.rst
+route-1,2026-12-21,6d6eb18,41850d0,detailed route and fill (clock tree of 7e0a0ed),3.2,0.0,218.2,0.0,-2.2 (fast),0,0,,56.61,87623,22.00,route-1.rst
 signoff-dry-1,2026-12-21,7c438e5,4ae8618,sign-off groups on backend-1's database,12.6,0.0,,,-23.7 (fast),,0 beyond stock,12398,56.41,87878,,signoff-dry-1.rst
