@@ -33,6 +33,8 @@ export SYNTH_MINIMUM_KEEP_SIZE = 0
 export SYNTH_ARGS = -noabc
 export ADDER_MAP_FILE =
 export POST_SYNTH_TCL = $(FLOW_SCRIPTS)/synth_units.tcl
+# Arrays become registers under their RTL names before synthesis can merge them into wider words.
+export SYNTH_CANONICALIZE_TCL = $(FLOW_SCRIPTS)/synth_memories.tcl
 
 # FLOORPLAN
 export OUTLINE_UTILIZATION = 54
@@ -104,6 +106,12 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_layers.tcl
 # route-1). A repair on the routed database does not work yet (run repair-1).
 export FILL_CELLS = FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R \
   FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
+
+# ECO
+# The hold ECO on the routed database swaps threshold-voltage flavours along each endpoint's worst hold path until
+# it has this much hold slack at every corner, keeping at least the setup margin on every path it slows.
+export ECO_HOLD_MARGIN_PS = 4
+export ECO_SETUP_MARGIN_PS = 2
 
 # FINISHING
 # Static IR drop is judged at sign-off with the bump pads as sources. The flow's own analysis, which feeds every M9

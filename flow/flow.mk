@@ -33,7 +33,7 @@ FLOW_STAMP = $(FLOW_PYTHON) $(FLOW_DIR)/scripts/stage_stamp.py --stamps $(FLOW_B
 # Synthesis takes only the clk_core period from the SDC. The floorplan and placement steps read the SDC afresh.
 FLOW_SYNTH_PERIOD = $(shell sed -n 's/^set core_period \([0-9.]*\).*/\1/p' $(FLOW_DIR)/constraints/compositor.sdc)
 FLOW_SYNTH_INPUTS = --sections DESIGN LIBRARIES SYNTHESIS --files $(FLOW_RTL) $(FLOW_DIR)/scripts/synth_units.tcl \
-  --text "$(FLOW_SYNTH_PERIOD)" "$(FLOW_DONT_USE_PLACE)" "$(FLOW_ORFS_ARGS)" --tools
+  $(FLOW_DIR)/scripts/synth_memories.tcl --text "$(FLOW_SYNTH_PERIOD)" "$(FLOW_DONT_USE_PLACE)" "$(FLOW_ORFS_ARGS)" --tools
 FLOW_FLOORPLAN_INPUTS = --after synth --sections FLOORPLAN --files $(FLOW_DIR)/constraints/compositor.sdc \
   $(FLOW_DIR)/scripts/outline.tcl \
   $(FLOW_DIR)/scripts/pins.tcl $(FLOW_DIR)/scripts/scan_swap.tcl $(FLOW_DIR)/scripts/macro_place.tcl \

@@ -256,7 +256,9 @@ foreach chain $report_chains {
     lappend names "\"[string map {\\ \\\\ \" \\\"} [dict get $timer_name $name]]\""
   }
   puts -nonewline $report "$separator  \{\"index\": $index, \"clock\": \"$clock\", \"edge\": \"[expr {$edge eq "H" ? "rise" : "fall"}]\", "
-  puts -nonewline $report "\"length\": [llength $flops], \"inverting\": true, \"scan_in\": \"scan_in\[$index\]\", "
+  # Every stage takes its QN, so a chain inverts from scan_in to scan_out when it has an odd number of flops.
+  set inverting [expr {[llength $flops] % 2 ? "true" : "false"}]
+  puts -nonewline $report "\"length\": [llength $flops], \"inverting\": $inverting, \"scan_in\": \"scan_in\[$index\]\", "
   puts -nonewline $report "\"scan_out\": \"scan_out\[$index\]\", \"flops\": \[[join $names {, }]\]\}"
   set separator ",\n"
 }
