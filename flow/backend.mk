@@ -11,13 +11,13 @@ FLOW_BACKEND_ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
   DONT_USE_CELLS="$(FLOW_DONT_USE)" \
   $(FLOW_ORFS_ARGS)
 
-# $(1) stamp, $(2) outputs, $(3) stamp inputs, $(4) ORFS targets, $(5) ORFS clean target
+# $(1) stamp, $(2) outputs, $(3) stamp inputs, $(4) ORFS targets, $(5) ORFS clean target, $(6) variables for ORFS
 define FLOW_BACKEND_STAGE
 	@$(FLOW_STAMP) check $(1) $(2) $(3); status=$$?; \
 	if [ $$status -eq 0 ]; then \
 	  echo "$(1): inputs unchanged, keeping $(2)"; \
 	elif [ $$status -eq 1 ]; then \
-	  $(if $(5),$(FLOW_BACKEND_ORFS) $(5) && )$(FLOW_BACKEND_ORFS) $(4) && $(FLOW_STAMP) write $(1); \
+	  $(if $(5),$(FLOW_BACKEND_ORFS) $(5) && )$(FLOW_BACKEND_ORFS) $(4) $(6) && $(FLOW_STAMP) write $(1); \
 	else \
 	  exit $$status; \
 	fi
@@ -28,13 +28,14 @@ FLOW_CTS_INPUTS = --after place --sections "CLOCK TREE" --files $(FLOW_DIR)/cons
   $(FLOW_DIR)/scripts/cts_trunk.tcl $(FLOW_DIR)/scripts/cts_post.tcl --text "$(FLOW_DONT_USE)" "$(FLOW_ORFS_ARGS)"
 FLOW_GLOBAL_ROUTE_INPUTS = --after cts --sections ROUTING --files $(FLOW_DIR)/scripts/route_layers.tcl
 FLOW_ROUTE_INPUTS = --after global_route --sections ROUTING
-FLOW_FINISH_INPUTS = --after route --sections FINISHING
+FLOW_ECO_INPUTS = --after route --sections ECO --files $(FLOW_DIR)/constraints/compositor.sdc $(FLOW_DIR)/scripts/eco_hold.tcl
+FLOW_FINISH_INPUTS = --after eco --sections FINISHING
 
 # The clock tree starts from the place stage, which checks every stage before it. FLOW_PLACED= starts it from the
 # placed database already in FLOW_BUILD, as a copy of another build folder needs.
 FLOW_PLACED ?= place
 
-.PHONY: cts global-route route finish route-picture routed-timing clock-tree-arrivals clock-tree-check clock-tree-check-selftest
+.PHONY: cts global-route route eco finish route-picture routed-timing clock-tree-arrivals clock-tree-check clock-tree-check-selftest
 
 # STAGES
 cts: $(FLOW_PLACED)
@@ -46,7 +47,21 @@ global-route: cts
 route: global-route
 	$(call FLOW_BACKEND_STAGE,route,$(FLOW_BUILD)/5_route.odb,$(FLOW_ROUTE_INPUTS),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,)
 
-finish: route
+# The hold ECO reads the router's filled database and leaves 5_route.odb, which the finishing steps read. It swaps
+# threshold-voltage flavours only, so no wire moves (flow/scripts/eco_hold.tcl).
+FLOW_TYP_SRAM_LIB = $(FLOW_BUILD)/objects/fakeram_256x128_typ.lib
+
+$(FLOW_TYP_SRAM_LIB): $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib
+	mkdir -p $(@D)
+	sed 's/^library(fakeram_256x128)/library(fakeram_256x128_typ)/' $< > $@
+
+eco: route $(FLOW_TYP_SRAM_LIB)
+	$(call FLOW_BACKEND_STAGE,eco,$(FLOW_BUILD)/5_route.odb,$(FLOW_ECO_INPUTS),run,,RUN_SCRIPT=$(FLOW_DIR)/scripts/eco_hold.tcl \
+	  RUN_LOG_NAME_STEM=5_4_eco ECO_INPUT_DB=$(FLOW_BUILD)/5_3_fillcell.odb ECO_OUTPUT_DB=$(FLOW_BUILD)/5_route.odb \
+	  ECO_SDC=$(FLOW_DIR)/constraints/compositor.sdc ECO_SPEF=$(FLOW_BUILD)/5_4_eco.spef \
+	  ECO_REPORT=$(FLOW_BUILD)/reports/eco_hold.rpt TYP_LIB_FILES='$$(TC_NLDM_LIB_FILES) $(FLOW_TYP_SRAM_LIB)')
+
+finish: eco
 	$(call FLOW_BACKEND_STAGE,finish,$(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.gds,$(FLOW_FINISH_INPUTS),do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds,clean_finish)
 
 # CLOCK TREE CHECK
