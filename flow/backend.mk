@@ -28,7 +28,8 @@ FLOW_CTS_INPUTS = --after place --sections "CLOCK TREE" --files $(FLOW_DIR)/cons
   $(FLOW_DIR)/scripts/cts_trunk.tcl $(FLOW_DIR)/scripts/cts_post.tcl --text "$(FLOW_DONT_USE)" "$(FLOW_ORFS_ARGS)"
 FLOW_GLOBAL_ROUTE_INPUTS = --after cts --sections ROUTING --files $(FLOW_DIR)/scripts/route_layers.tcl
 FLOW_ROUTE_INPUTS = --after global_route --sections ROUTING
-FLOW_ECO_INPUTS = --after route --sections ECO --files $(FLOW_DIR)/constraints/compositor.sdc $(FLOW_DIR)/scripts/eco_hold.tcl
+FLOW_ECO_INPUTS = --after route --sections ECO --files $(FLOW_DIR)/constraints/compositor.sdc $(FLOW_DIR)/scripts/eco_hold.tcl \
+  $(FLOW_DIR)/scripts/eco_apply.tcl
 FLOW_FINISH_INPUTS = --after eco --sections FINISHING
 
 # The clock tree starts from the place stage, which checks every stage before it. FLOW_PLACED= starts it from the
@@ -55,11 +56,16 @@ $(FLOW_TYP_SRAM_LIB): $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib
 	mkdir -p $(@D)
 	sed 's/^library(fakeram_256x128)/library(fakeram_256x128_typ)/' $< > $@
 
+FLOW_ECO_VARIABLES = ECO_INPUT_DB=$(FLOW_BUILD)/5_3_fillcell.odb ECO_OUTPUT_DB=$(FLOW_BUILD)/5_route.odb \
+  ECO_SWAPS=$(FLOW_BUILD)/reports/eco_swaps.txt
+
 eco: route $(FLOW_TYP_SRAM_LIB)
 	$(call FLOW_BACKEND_STAGE,eco,$(FLOW_BUILD)/5_route.odb,$(FLOW_ECO_INPUTS),run,,RUN_SCRIPT=$(FLOW_DIR)/scripts/eco_hold.tcl \
-	  RUN_LOG_NAME_STEM=5_4_eco ECO_INPUT_DB=$(FLOW_BUILD)/5_3_fillcell.odb ECO_OUTPUT_DB=$(FLOW_BUILD)/5_route.odb \
-	  ECO_SDC=$(FLOW_DIR)/constraints/compositor.sdc ECO_SPEF=$(FLOW_BUILD)/5_4_eco.spef \
-	  ECO_REPORT=$(FLOW_BUILD)/reports/eco_hold.rpt TYP_LIB_FILES='$$(TC_NLDM_LIB_FILES) $(FLOW_TYP_SRAM_LIB)')
+	  RUN_LOG_NAME_STEM=5_4_eco $(FLOW_ECO_VARIABLES) ECO_SDC=$(FLOW_DIR)/constraints/compositor.sdc \
+	  ECO_SPEF=$(FLOW_BUILD)/5_4_eco.spef ECO_REPORT=$(FLOW_BUILD)/reports/eco_hold.rpt \
+	  TYP_LIB_FILES='$$(TC_NLDM_LIB_FILES) $(FLOW_TYP_SRAM_LIB)' && \
+	  $(FLOW_BACKEND_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/scripts/eco_apply.tcl RUN_LOG_NAME_STEM=5_5_eco_apply \
+	  $(FLOW_ECO_VARIABLES))
 
 finish: eco
 	$(call FLOW_BACKEND_STAGE,finish,$(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.gds,$(FLOW_FINISH_INPUTS),do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds,clean_finish)

@@ -2,10 +2,14 @@ include = "signoff/compositor.limits.toml"
 design = "design.json"
 patience = 4
 
+# A copy of the flow's build folder can be judged with -D flow_build=FOLDER.
+[vars]
+flow_build = "build/compositor"
+
 [files]
-synth = "build/compositor/1_2_yosys.v"
-odb = "build/compositor/6_final.odb"
-gds = "build/compositor/6_final.gds"
+synth = "$flow_build/1_2_yosys.v"
+odb = "$flow_build/6_final.odb"
+gds = "$flow_build/6_final.gds"
 
 # MODES
 # The block is one flat level, so these runs time all of it and no own script is needed for flat timing across levels.

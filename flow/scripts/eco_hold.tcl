@@ -13,7 +13,7 @@
 # setup slack at every corner. A swap that would break setup is taken back. Registers other than the launching one,
 # clock gates and the clock tree are never touched.
 #
-# Inputs: ECO_INPUT_DB, ECO_OUTPUT_DB, ECO_SDC, ECO_SPEF, ECO_REPORT, ECO_HOLD_MARGIN_PS, ECO_SETUP_MARGIN_PS,
+# Inputs: ECO_INPUT_DB, ECO_SWAPS, ECO_SDC, ECO_SPEF, ECO_REPORT, ECO_HOLD_MARGIN_PS, ECO_SETUP_MARGIN_PS,
 # SLOW_LIB_FILES, TYP_LIB_FILES, FAST_LIB_FILES.
 
 set hold_margin [expr {$::env(ECO_HOLD_MARGIN_PS) * 1e-12}]
@@ -96,6 +96,7 @@ summary before
 say "hold margin [expr {$hold_margin * 1e12}] ps, setup margin [expr {$setup_margin * 1e12}] ps"
 
 set swaps 0
+set ::original_master {}
 set taken_back 0
 set unmended {}
 foreach corner {fast typical slow} {
@@ -157,6 +158,9 @@ foreach corner {fast typical slow} {
         if {$lib_cell eq ""} {
           continue
         }
+        if {![dict exists $::original_master $name]} {
+          dict set ::original_master $name $master
+        }
         replace_cell $inst $lib_cell
         if {[instance_setup_slack $inst] < $setup_margin} {
           replace_cell $inst [lindex [get_lib_cells */$master] 0]
@@ -185,4 +189,15 @@ foreach miss $unmended {
 }
 summary after
 close $report
-write_db $::env(ECO_OUTPUT_DB)
+
+# The swaps are written out and applied to the input database in a session of its own (eco_apply.tcl). Writing
+# this session's database would keep the wires as the extraction re-ordered them, and 16 wire ends on M2 then went
+# missing from the streamed GDS (run eco-1).
+set swap_file [open $::env(ECO_SWAPS) w]
+dict for {name master} $::original_master {
+  set final_master [get_property [get_cells $name] ref_name]
+  if {$final_master ne $master} {
+    puts $swap_file "$name $final_master"
+  }
+}
+close $swap_file
