@@ -466,8 +466,8 @@ Scan
 ----
 
 Full scan uses 16 chains, balanced by flop count. No chain mixes the two clocks, and none ends on a synchronizer's
-first stage. In run place-4 the 12,842 flops form 2 chains of 808 in the clk_noc domain and 14 chains of 801 or 802
-in the clk_core domain, so a load takes 808 shift cycles, or 8.1 us at 100 MHz.
+first stage. In run place-4 the 12,842 flops form 3 chains of 808 in the clk_noc domain (2,424 flops) and 13 chains of 801 or
+802 in the clk_core domain (10,418 flops), so a load takes 808 shift cycles, or 8.1 us at 100 MHz.
 
 Flops are swapped to SDFH and stitched by location with our own script, because scan replacement fails on ASAP7. Clock
 gates are ``clock_gate`` wrappers around an ICG cell with its test enable on ``scan_en``, one for each register bank

@@ -57,7 +57,8 @@ over-blender's first product, fed from lane 0 at the west end, and the upsampler
 buffer's capture register. Both are inside the step's goal of -45 ps and left to repair after the clock tree.
 
 Other figures of this run: core 323.136 x 162.000 um (53.9% at the floorplan with the scan swap counted), die
-327.456 x 166.320 um, 54.26% utilization after placement, SLVT 23.72% of 78,717 cells, 12,842 scan flops in 14
-clk_core chains of 801 or 802 and 2 clk_noc chains of 808, SRAM row with margins of 19.116 um, channels of 8.964 um
+327.456 x 166.320 um, 54.26% utilization after placement, SLVT 23.72% of 78,717 cells, 12,842 scan flops in 13
+clk_core chains of 801 or 802 and 3 clk_noc chains of 808 (read again from the stitch report; an earlier version of
+this record said 14 and 2), SRAM row with margins of 19.116 um, channels of 8.964 um
 and a centre gap of 30.240 um. ``make check-floorplan`` passes. The picture in runs/pictures/compositor_place.png is
 of this run.
