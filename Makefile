@@ -12,6 +12,7 @@ all: test
 
 include flow/flow.mk
 include checks/checks.mk
+include flow/handoff.mk
 
 # CI ENTRY
 test: model-test four-state four-state-selftest vt-share-selftest bench flow-ci flow-ci-selftest early check-floorplan \

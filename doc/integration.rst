@@ -74,20 +74,32 @@ southeast corner.
 Pin order
 ---------
 
+The pins are placed at the floorplan and do not move after it. ``make handoff`` writes every pin with its edge,
+layer, direction and centre (``compositor_pins.txt`` and ``compositor_pins.csv``). The order below is read from the
+routed database of run route-1, from the south on the west and east edges and from the west on the north and south
+edges.
+
 .. list-table::
    :header-rows: 1
-   :widths: 28 72
+   :widths: 12 88
 
    * - edge
      - order and coordinates
    * - west
-     - to be filled from the placed design
+     - on M4: ``clk_core`` (y = 3.180 um), ``rst_core_n`` (4.140), ``cmd_valid``, ``cmd_ready``, ``cmd_last`` (8.172
+       to 10.140), ``cmd_data[0]`` to ``cmd_data[31]`` (11.148 to 42.156), ``status[0]`` to ``status[2]`` (43.164 to
+       45.180)
    * - north
-     - to be filled from the placed design
+     - on M5 and M7: ``axi_rvalid`` (x = 150.492 um), ``axi_rready``, ``axi_rid``, ``axi_rresp``, ``axi_rlast``,
+       ``axi_rdata[0]`` to ``axi_rdata[153]`` (151.068 to 163.600), ``clk_noc`` (163.740), ``rst_noc_n`` (163.792),
+       ``axi_rdata[154]`` to ``axi_rdata[255]`` (163.884 to 172.236), ``axi_araddr`` (172.240 to 175.504),
+       ``axi_arburst``, ``axi_arid``, ``axi_arlen``, ``axi_arready``, ``axi_arsize``, ``axi_arvalid`` (176.848)
    * - east
-     - to be filled from the placed design
+     - on M4: ``pix_valid`` (y = 8.172 um), ``pix_ready``, ``pix_sof``, ``pix_eol`` (11.148), ``pix_data[0]`` to
+       ``pix_data[29]`` (12.156 to 41.148)
    * - south
-     - to be filled from the placed design
+     - on M5: ``scan_in[n]`` and ``scan_out[n]`` in pairs every 20.2 um, from ``scan_in[0]`` (x = 11.772 um) to
+       ``scan_out[15]`` (315.660), with ``scan_en`` (163.740) between the pairs of chains 7 and 8
 
 What the block assumes
 ----------------------
@@ -111,24 +123,44 @@ What the block assumes
 Hand-off views
 --------------
 
+``make handoff`` writes the views from the final routed database (``6_final.odb``) into the ``handoff`` folder of
+the build, and writes them again whenever the database changes. The target fails if any view is missing or empty.
+
 .. list-table::
    :header-rows: 1
-   :widths: 25 75
+   :widths: 34 66
 
-   * - view
-     - state
-   * - GDS
-     - to be produced by ``make handoff``
-   * - LEF
-     - to be produced by ``make handoff``
-   * - Liberty, slow, fast and typical
-     - to be produced by ``make handoff``, each corner in a session of its own
-   * - netlist
-     - to be produced by ``make handoff``
-   * - SPEF
-     - to be produced by ``make handoff``
-   * - SDC
-     - to be produced by ``make handoff``
+   * - file
+     - contents
+   * - ``compositor.gds``
+     - the final layout, copied from the flow
+   * - ``compositor.lef``
+     - abstract with the 429 signal pins, ``VDD`` and ``VSS`` as M9 straps, and M1 to M9 obstructed over the whole
+       outline
+   * - ``compositor.v``, ``compositor_power.v``
+     - final netlist without and with supply pins, filler and tap cells left out
+   * - ``compositor.spef``
+     - parasitics extracted by OpenRCX with the platform's rules
+   * - ``compositor.sdc``
+     - functional-mode constraints (``scan_en`` held low), written out flat from the committed SDC
+   * - ``compositor_slow.lib``, ``compositor_typical.lib``, ``compositor_fast.lib``
+     - timing models at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C)
+   * - ``compositor_pins.txt``, ``compositor_pins.csv``
+     - the pin order above, pin by pin
+
+Notes on the timing models:
+
+- Each corner is written in an OpenROAD session of its own. With several corners loaded, the fast model can take the
+  slow corner's clock-to-output, which would hide hold misses at the chip level.
+- They are written from the hand-off SDC without its driving cells, because ``write_timing_model`` counts the clock
+  port's driving cell into every arc. Port delays, loads and derates are left out of the arcs as well, so the chip
+  applies its own.
+- The SRAM has only a typical view, which serves all three corners, so arcs through the SRAMs are estimates. The
+  platform has one extraction corner, so all three use the same SPEF.
+- ``VDD`` and ``VSS`` appear in them as inputs without arcs.
+
+In the SDC, each port delay refers to the clock pin of the register nearest the mean clock arrival
+(``-reference_pin``), as the port budgets above assume.
 
 The hand-off also carries the frozen and ECO databases with their timing and IR reports, the pin order above and the
 SRAM power assumption.
@@ -141,4 +173,5 @@ Not yet done
 - Power and IR drop have been measured only on an older database (run signoff-dry-1): 104.4 mW at the typical
   corner on the workload, and a VDD drop of 3.78%, which counts each SRAM at its Liberty power plus the 3.0 mW
   assumed here.
-- The pin order report, the hand-off views and the kit update ECO have not been produced.
+- The hand-off views have been written only from the routed database of run route-1, and the kit update ECO has not
+  been produced.

@@ -1,0 +1,51 @@
+# HAND-OFF VIEWS
+# The views for chip integration are written from the final routed database. They are outputs, not stages, so a
+# plain dependency on the database redoes them. A view that is missing or empty fails the target.
+HANDOFF_DIR = $(FLOW_BUILD)/handoff
+HANDOFF_DB = $(FLOW_BUILD)/6_final.odb
+HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/compositor,.lef .v _power.v .spef .sdc _pins.txt _pins.csv)
+HANDOFF_CORNERS = slow typical fast
+HANDOFF_LIBS = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/compositor_$(corner).lib)
+HANDOFF_TIMING_SDC = $(FLOW_BUILD)/objects/handoff_timing.sdc
+HANDOFF_RUN = $(FLOW_BACKEND_ORFS) run HANDOFF_DB=$(HANDOFF_DB) HANDOFF_DIR=$(HANDOFF_DIR)
+
+# The SRAM has one typical view, which serves every corner.
+HANDOFF_LIB_FILES_slow = $$(WC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)
+HANDOFF_LIB_FILES_typical = $$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)
+HANDOFF_LIB_FILES_fast = $$(BC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)
+
+.PHONY: handoff
+
+handoff: $(HANDOFF_DIR)/compositor.gds $(HANDOFF_VIEWS) $(HANDOFF_LIBS)
+	@ls -l $^
+
+$(HANDOFF_DIR)/compositor.gds: $(FLOW_BUILD)/6_final.gds $(HANDOFF_DB)
+	mkdir -p $(@D)
+	cp $< $@
+	test -s $@
+
+$(HANDOFF_VIEWS) &: $(HANDOFF_DB) $(FLOW_DIR)/scripts/handoff_views.tcl $(FLOW_DIR)/constraints/compositor.sdc
+	mkdir -p $(HANDOFF_DIR)
+	rm -f $(HANDOFF_VIEWS)
+	$(HANDOFF_RUN) RUN_SCRIPT=$(FLOW_DIR)/scripts/handoff_views.tcl RUN_LOG_NAME_STEM=handoff_views \
+	  HANDOFF_SDC=$(FLOW_DIR)/constraints/compositor.sdc > /dev/null
+	for view in $(HANDOFF_VIEWS); do \
+	  test -s $$view || { echo "handoff: $$view is missing or empty"; exit 1; }; \
+	done
+
+# write_timing_model counts the driving cell of the clock port into every arc, so the timing views are written from
+# the hand-off SDC without its driving cells.
+$(HANDOFF_TIMING_SDC): $(HANDOFF_DIR)/compositor.sdc
+	mkdir -p $(@D)
+	sed '/^set_driving_cell /d' $< > $@
+	! grep -q set_driving_cell $@
+
+# Each corner is written in a session of its own. With several corners loaded, the fast view can take the slow
+# corner's clock-to-output, which hides hold misses at the top.
+$(HANDOFF_DIR)/compositor_%.lib: $(HANDOFF_DIR)/compositor.spef $(HANDOFF_TIMING_SDC) \
+  $(FLOW_DIR)/scripts/handoff_timing.tcl
+	rm -f $@
+	$(HANDOFF_RUN) RUN_SCRIPT=$(FLOW_DIR)/scripts/handoff_timing.tcl RUN_LOG_NAME_STEM=handoff_timing_$* \
+	  HANDOFF_CORNER=$* HANDOFF_LIB_FILES='$(HANDOFF_LIB_FILES_$*)' HANDOFF_SPEF=$(HANDOFF_DIR)/compositor.spef \
+	  HANDOFF_TIMING_SDC=$(HANDOFF_TIMING_SDC) > /dev/null
+	test -s $@
