@@ -100,6 +100,7 @@ export HOLD_SLACK_MARGIN = 10
 # Filler cells go in after detailed routing, so decap cells, whose shapes can break spacing to routed wires, are
 # left out.
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_layers.tcl
+export GLOBAL_ROUTE_SLEW_MARGIN = 30
 # Hold is repaired at global route with the same 10 ps of margin as after the tree. Run backend-1's routed hold came
 # out up to 34 ps below the global-route estimate, but a larger margin is out of reach for the repair: 35 ps left
 # 12,196 endpoints and 20 ps 7,346, mostly scan inputs, fixed at about one buffer a step and 60 steps a minute (run
