@@ -56,16 +56,27 @@ $(FLOW_TYP_SRAM_LIB): $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib
 	mkdir -p $(@D)
 	sed 's/^library(fakeram_256x128)/library(fakeram_256x128_typ)/' $< > $@
 
-FLOW_ECO_VARIABLES = ECO_INPUT_DB=$(FLOW_BUILD)/5_3_fillcell.odb ECO_OUTPUT_DB=$(FLOW_BUILD)/5_route.odb \
-  ECO_SWAPS=$(FLOW_BUILD)/reports/eco_swaps.txt
+FLOW_ECO_RUN = $(FLOW_BACKEND_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/scripts/eco_hold.tcl \
+  ECO_INPUT_DB=$(FLOW_BUILD)/5_3_fillcell.odb ECO_SDC=$(FLOW_DIR)/constraints/compositor.sdc \
+  TYP_LIB_FILES='$$(TC_NLDM_LIB_FILES) $(FLOW_TYP_SRAM_LIB)'
+FLOW_ECO_SPEF = $(FLOW_BUILD)/5_4_eco.spef
+FLOW_ECO_REPORTS = $(FLOW_BUILD)/reports/eco_hold
 
+# One corner a session: fast, then typical, then slow, which also takes back swaps that cost setup.
 eco: route $(FLOW_TYP_SRAM_LIB)
 	$(call FLOW_BACKEND_STAGE,eco,$(FLOW_BUILD)/5_route.odb,$(FLOW_ECO_INPUTS),run,,RUN_SCRIPT=$(FLOW_DIR)/scripts/eco_hold.tcl \
-	  RUN_LOG_NAME_STEM=5_4_eco $(FLOW_ECO_VARIABLES) ECO_SDC=$(FLOW_DIR)/constraints/compositor.sdc \
-	  ECO_SPEF=$(FLOW_BUILD)/5_4_eco.spef ECO_REPORT=$(FLOW_BUILD)/reports/eco_hold.rpt \
-	  TYP_LIB_FILES='$$(TC_NLDM_LIB_FILES) $(FLOW_TYP_SRAM_LIB)' && \
+	  RUN_LOG_NAME_STEM=5_4_eco_fast ECO_INPUT_DB=$(FLOW_BUILD)/5_3_fillcell.odb \
+	  ECO_SDC=$(FLOW_DIR)/constraints/compositor.sdc ECO_CORNER=fast ECO_SPEF=$(FLOW_ECO_SPEF) \
+	  ECO_SWAPS=$(FLOW_ECO_REPORTS)_fast_swaps.txt ECO_REPORT=$(FLOW_ECO_REPORTS)_fast.rpt && \
+	  $(FLOW_ECO_RUN) RUN_LOG_NAME_STEM=5_4_eco_typical ECO_CORNER=typical ECO_SPEF_IN=$(FLOW_ECO_SPEF) \
+	  ECO_SWAPS_IN=$(FLOW_ECO_REPORTS)_fast_swaps.txt ECO_SWAPS=$(FLOW_ECO_REPORTS)_typical_swaps.txt \
+	  ECO_REPORT=$(FLOW_ECO_REPORTS)_typical.rpt && \
+	  $(FLOW_ECO_RUN) RUN_LOG_NAME_STEM=5_4_eco_slow ECO_CORNER=slow ECO_SPEF_IN=$(FLOW_ECO_SPEF) \
+	  ECO_SWAPS_IN=$(FLOW_ECO_REPORTS)_typical_swaps.txt ECO_SWAPS=$(FLOW_BUILD)/reports/eco_swaps.txt \
+	  ECO_REPORT=$(FLOW_ECO_REPORTS)_slow.rpt && \
 	  $(FLOW_BACKEND_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/scripts/eco_apply.tcl RUN_LOG_NAME_STEM=5_5_eco_apply \
-	  $(FLOW_ECO_VARIABLES))
+	  ECO_INPUT_DB=$(FLOW_BUILD)/5_3_fillcell.odb ECO_OUTPUT_DB=$(FLOW_BUILD)/5_route.odb \
+	  ECO_SWAPS=$(FLOW_BUILD)/reports/eco_swaps.txt)
 
 finish: eco
 	$(call FLOW_BACKEND_STAGE,finish,$(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.gds,$(FLOW_FINISH_INPUTS),do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds,clean_finish)

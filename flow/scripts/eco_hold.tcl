@@ -1,30 +1,28 @@
 # HOLD ECO ON THE ROUTED DATABASE
 # The last hold misses are mended on the routed database by threshold-voltage swaps alone. In this kit a cell's
-# SLVT, LVT and RVT layouts differ only in their implant layer, so a swap to a slower flavour moves no pin and no wire:
-# the routing stays as the router left it and only the GDS is streamed again. The repair at global route works on
-# estimated wires and leaves a few picoseconds of hold at the fast corner once the real wires are extracted; this
-# stage reads the extracted wires.
+# SLVT, LVT and RVT layouts differ only in their implant layer, so a swap to a slower flavour moves no pin and no wire.
+# The routing stays as the router left it and only the GDS is streamed again.
 #
-# Timing is read at the slow, typical and fast corners at once, each with its own Liberty and the one extraction
-# (the kit has one set of rules), with the flow's constraints (scan enable free, so that both the functional and the
-# shift paths are timed). For each endpoint whose hold slack at any corner is below ECO_HOLD_MARGIN_PS, the cells
-# of its worst hold path, from the launching register on, are swapped one step slower (SLVT to LVT, LVT to RVT),
-# the cell with the most setup slack first, as long as every path through the cell keeps ECO_SETUP_MARGIN_PS of
-# setup slack at every corner. A swap that would break setup is taken back. Registers other than the launching one,
-# clock gates and the clock tree are never touched.
-#
-# Inputs: ECO_INPUT_DB, ECO_SWAPS, ECO_SDC, ECO_SPEF, ECO_REPORT, ECO_HOLD_MARGIN_PS, ECO_SETUP_MARGIN_PS,
-# SLOW_LIB_FILES, TYP_LIB_FILES, FAST_LIB_FILES.
+# Each session times one corner (ECO_CORNER), as the sign-off does. With several corners loaded, the port delays
+# that refer to the register nearest the mean clock arrival take that register from another corner, and port paths
+# then read several picoseconds off the sign-off's figure (runs eco-1 and route-2). The stage runs a fast, a typical
+# and a slow session in turn, each starting from the swaps of the one before (ECO_SWAPS_IN). In the fast and typical
+# sessions, the cells on each worst hold path under ECO_HOLD_MARGIN_PS are swapped one step slower, the cell with
+# the most setup slack first. The slow session mends its own hold misses too, then takes back every swap that
+# leaves a path through its cell with less than ECO_SETUP_MARGIN_PS of setup slack. Registers other than the
+# launching one, clock gates and the clock tree are never touched.
 
-set hold_margin [expr {$::env(ECO_HOLD_MARGIN_PS) * 1e-12}]
-set setup_margin [expr {$::env(ECO_SETUP_MARGIN_PS) * 1e-12}]
-set corners {slow typical fast}
+# Times are in the timer's user unit, which is the picosecond of the kit's Liberty and the SDC. A path's own slack
+# comes in seconds and is converted by slack_ps.
+set hold_margin $::env(ECO_HOLD_MARGIN_PS)
+set setup_margin $::env(ECO_SETUP_MARGIN_PS)
+set corner $::env(ECO_CORNER)
+set corners [list $corner]
+set library_variable [dict get {slow SLOW_LIB_FILES typical TYP_LIB_FILES fast FAST_LIB_FILES} $corner]
 
-define_corners {*}$corners
-foreach corner $corners variable {SLOW_LIB_FILES TYP_LIB_FILES FAST_LIB_FILES} {
-  foreach library $::env($variable) {
-    read_liberty -corner $corner $library
-  }
+define_corners $corner
+foreach library $::env($library_variable) {
+  read_liberty -corner $corner $library
 }
 read_db $::env(ECO_INPUT_DB)
 set ::clock_tree_built 1
@@ -32,17 +30,15 @@ read_sdc $::env(ECO_SDC)
 set block [ord::get_db_block]
 
 # PARASITICS
-# ECO_SPEF_IN, when set, names a SPEF already extracted from the same input database, for trying the script again
-# without the extraction; the flow's stage always extracts.
+# The first session extracts the input database. The later ones read its SPEF (ECO_SPEF_IN), since a swap moves
+# no wire.
 if {[info exists ::env(ECO_SPEF_IN)] && $::env(ECO_SPEF_IN) ne ""} {
-  set ::env(ECO_SPEF) $::env(ECO_SPEF_IN)
+  read_spef $::env(ECO_SPEF_IN)
 } else {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $::env(ECO_SPEF)
-}
-foreach corner $corners {
-  read_spef -corner $corner $::env(ECO_SPEF)
+  read_spef $::env(ECO_SPEF)
 }
 
 set report [open $::env(ECO_REPORT) w]
@@ -51,12 +47,16 @@ proc say {text} {
   puts $::report $text
 }
 
+proc slack_ps {path_end} {
+  return [sta::time_sta_ui [$path_end slack]]
+}
+
 proc worst {corner delay} {
   set paths [find_timing_paths -corner $corner -path_delay $delay -group_path_count 1 -sort_by_slack]
   if {[llength $paths] == 0} {
     return "none"
   }
-  return [format %.1f [expr {[[lindex $paths 0] slack] * 1e12}]]
+  return [format %.1f [slack_ps [lindex $paths 0]]]
 }
 
 proc summary {label} {
@@ -78,7 +78,7 @@ proc slower_master {name} {
 
 # Worst setup slack over the pins of an instance, all corners.
 proc instance_setup_slack {inst} {
-  set worst 1.0
+  set worst 1e9
   foreach pin [get_pins -of_objects $inst] {
     set slack [get_property $pin slack_max]
     if {$slack ne "" && $slack < $worst} {
@@ -92,14 +92,26 @@ proc is_untouchable {master} {
   return [regexp {^(ICG|DFF|SDF|DLL|DHL|TIE|TAP|FILL|DECAP|fakeram)} $master]
 }
 
+# EARLIER SWAPS
+set ::original_master {}
+if {[info exists ::env(ECO_SWAPS_IN)] && $::env(ECO_SWAPS_IN) ne ""} {
+  set swaps_in [open $::env(ECO_SWAPS_IN)]
+  while {[gets $swaps_in line] >= 0} {
+    lassign $line name master
+    set inst [get_cells $name]
+    dict set ::original_master $name [get_property $inst ref_name]
+    replace_cell $inst [lindex [get_lib_cells */$master] 0]
+  }
+  close $swaps_in
+}
+
 summary before
-say "hold margin [expr {$hold_margin * 1e12}] ps, setup margin [expr {$setup_margin * 1e12}] ps"
+say "hold margin $hold_margin ps, setup margin $setup_margin ps"
 
 set swaps 0
-set ::original_master {}
 set taken_back 0
 set unmended {}
-foreach corner {fast typical slow} {
+foreach corner $corners {
   # The endpoints are named before any swap: a swap invalidates the path objects found before it.
   set endpoints {}
   foreach end [find_timing_paths -corner $corner -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
@@ -116,7 +128,7 @@ foreach corner {fast typical slow} {
         break
       }
       set path_end [lindex $paths 0]
-      set slack [$path_end slack]
+      set slack [slack_ps $path_end]
       if {$slack >= $hold_margin} {
         break
       }
@@ -167,7 +179,8 @@ foreach corner {fast typical slow} {
           incr taken_back
           continue
         }
-        say "  $endpoint ($corner, [format %.1f [expr {$slack * 1e12}]] ps): $name $master -> $new_master"
+        say "  $endpoint ($corner, [format %.1f $slack] ps): $name $master -> $new_master,\
+ setup [format %.1f [instance_setup_slack $inst]] ps"
         incr swaps
         set swapped 1
         break
@@ -177,8 +190,21 @@ foreach corner {fast typical slow} {
       }
     }
     set paths [find_timing_paths -corner $corner -path_delay min -to [get_pins $endpoint] -group_path_count 1]
-    if {[llength $paths] > 0 && [[lindex $paths 0] slack] < 0} {
-      lappend unmended "$endpoint ($corner, [format %.1f [expr {[[lindex $paths 0] slack] * 1e12}]] ps)"
+    if {[llength $paths] > 0 && [slack_ps [lindex $paths 0]] < 0} {
+      lappend unmended "$endpoint ($corner, [format %.1f [slack_ps [lindex $paths 0]]] ps)"
+    }
+  }
+}
+
+# SETUP CHECK
+# At the slow corner every swapped cell, earlier sessions' included, must leave the setup margin on its paths.
+if {$corner eq "slow"} {
+  dict for {name master} $::original_master {
+    set inst [get_cells $name]
+    if {[get_property $inst ref_name] ne $master && [instance_setup_slack $inst] < $setup_margin} {
+      say "  $name back to $master for setup"
+      replace_cell $inst [lindex [get_lib_cells */$master] 0]
+      incr taken_back
     }
   }
 }
