@@ -37,6 +37,10 @@ export POST_SYNTH_TCL = $(FLOW_SCRIPTS)/synth_units.tcl
 export SYNTH_CANONICALIZE_TCL = $(FLOW_SCRIPTS)/synth_memories.tcl
 
 # FLOORPLAN
+# The outline is frozen at the one that place-4 derived from the frozen RTL's netlist. Deriving it again from a later
+# synthesis moved the die to 328.320 um wide (route-2). OUTLINE_* size the core when no outline is given.
+export DIE_AREA = 0 0 327.456 166.320
+export CORE_AREA = 2.16 2.16 325.296 164.160
 export OUTLINE_UTILIZATION = 54
 export OUTLINE_ASPECT = 2
 export OUTLINE_MARGIN = 2.16

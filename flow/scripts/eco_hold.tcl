@@ -25,21 +25,29 @@ foreach library $::env($library_variable) {
   read_liberty -corner $corner $library
 }
 read_db $::env(ECO_INPUT_DB)
-set ::clock_tree_built 1
-read_sdc $::env(ECO_SDC)
 set block [ord::get_db_block]
 
 # PARASITICS
 # The first session extracts the input database. The later ones read its SPEF (ECO_SPEF_IN), since a swap moves
 # no wire.
 if {[info exists ::env(ECO_SPEF_IN)] && $::env(ECO_SPEF_IN) ne ""} {
-  read_spef $::env(ECO_SPEF_IN)
+  set spef $::env(ECO_SPEF_IN)
 } else {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $::env(ECO_SPEF)
-  read_spef $::env(ECO_SPEF)
+  set spef $::env(ECO_SPEF)
+  write_spef $spef
 }
+read_spef $spef
+
+# CONSTRAINTS
+# The SDC is read after the parasitics, because its port delays refer to the register nearest the mean clock
+# arrival, which the extracted wires decide. The SPEF is read again afterwards, because the nets' reduced models
+# kept from the arrivals that the SDC asked for would not see its set_load.
+set ::clock_tree_built 1
+read_sdc $::env(ECO_SDC)
+sta::set_analysis_type_cmd on_chip_variation
+read_spef $spef
 
 set report [open $::env(ECO_REPORT) w]
 proc say {text} {
