@@ -11,7 +11,11 @@ while {[gets $swaps line] >= 0} {
     error "eco_apply.tcl: cannot read the line '$line'"
   }
   lassign $line name master_name
+  # The timer names a bus bit as port_data[123], the database as port_data\[123\].
   set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+  }
   set master [$db findMaster $master_name]
   if {$inst eq "NULL" || $master eq "NULL"} {
     error "eco_apply.tcl: no instance $name or no master $master_name"
