@@ -518,6 +518,13 @@ take about 50 ps more from a full-length path, so a clk_core stage has about 830
 to 30 ps of setup margin held back for the kit update's heavier wires, and trial placement must come within 5% of the
 period. Hold uses 8 ps of uncertainty and is also met at the fast corner.
 
+Hold and slew are repaired at global route, hold with 10 ps of margin and slew to 30% below the 0.32 ns limit,
+because the routed wires come out slower than their estimate there. The last few picoseconds of hold are mended on
+the routed database by the hold ECO, which swaps cells on a missing path one threshold flavour slower (SLVT to LVT,
+LVT to RVT) until the path has 4 ps, and keeps 2 ps of setup on every path it slows. In this kit the three flavours
+of a cell differ only in their implant layer, so no wire moves. The ECO times one corner a session, as the sign-off
+does, because the port delays refer to the register nearest each corner's mean clock arrival.
+
 - Flip-flops, clock gates and the delay buffers of the clock tree are LVT. The buffers of the trunk and the trees
   below the taps are SLVT, 438 cells in all.
 - Logic is RVT and LVT, with SLVT only on paths that need it, at most 25% of the cells.

@@ -7,3 +7,8 @@ ci-1,2026-12-20,6d6eb18,3a8cd95,detailed placement (CI),-,-,-,-,-,,,11314.9,54.2
 backend-1,2026-12-20,7c438e5,uncommitted back end,final (GDS),12.6,0.0,266.1,0.0,-23.7 (fast),0,0,,,,,backend-1.rst
 route-1,2026-12-21,6d6eb18,41850d0,detailed route and fill (clock tree of 7e0a0ed),3.2,0.0,218.2,0.0,-2.2 (fast),0,0,,56.61,87623,22.00,route-1.rst
 signoff-dry-1,2026-12-21,7c438e5,4ae8618,sign-off groups on backend-1's database,12.6,0.0,,,-23.7 (fast),,0 beyond stock,12398,56.41,87878,,signoff-dry-1.rst
+eco-1,2026-12-21,6d6eb18,16fa3f9,hold ECO on route-1 (two VT swaps),3.2,0.0,,,-0.0 (fast; port path reads +7.0 at sign-off),0,0,,56.61,87623,22.00,eco-1.rst
+signoff-1,2026-12-21,6d6eb18,16fa3f9,whole sign-off run on route-1 after eco-1,3.2 (all clocks),0.0,,,+3.7 (fast),0,0,12546,56.61,87623,22.00,signoff-1.rst
+route-2,2026-12-21,6d6eb18,a705818,detailed route and fill (die 328.320 wide),,,,,,0,0,,,86730,22.02,route-2.rst
+signoff-2,2026-12-21,6d6eb18,a705818,sign-off groups on route-2 before its ECO (no drc or gate-level simulation),23.3 (all clocks),0.0,,,-0.2 (fast),0,,12501,56.38,86730,22.02,signoff-2.rst
+ci-3,2026-12-21,6d6eb18,a705818,global placement (CI),-,-,-,-,-,,,,54.0,78596,23.74,ci-3.rst
