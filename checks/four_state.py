@@ -4,6 +4,7 @@ import json
 import pathlib
 import re
 import subprocess
+import os
 import sys
 
 ROOT = pathlib.Path(__file__).resolve().parent.parent
@@ -167,4 +168,7 @@ def main():
     print("FOUR-STATE PASS")
 
 
-main()
+if __name__ == "__main__":
+    sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+    import pending_row
+    sys.exit(pending_row.run(main, "four-state", "FOUR-STATE"))

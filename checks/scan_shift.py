@@ -627,4 +627,7 @@ def main():
           f"{len(RUNS)} runs, {elapsed:.0f} s")
 
 
-main()
+if __name__ == "__main__":
+    sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+    import pending_row
+    sys.exit(pending_row.run(main, "scan-shift", "SCAN-SHIFT"))

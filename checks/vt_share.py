@@ -182,4 +182,7 @@ def main():
     sys.exit(0 if passed else 1)
 
 
-main()
+if __name__ == "__main__":
+    sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+    import pending_row
+    sys.exit(pending_row.run(main, "vt-share", "VT-SHARE"))

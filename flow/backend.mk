@@ -100,13 +100,15 @@ clock-tree-arrivals:
 
 clock-tree-check: clock-tree-arrivals
 	$(CLOCK_TREE_JUDGE) --arrivals $(CLOCK_TREE_ARRIVALS) --max-insertion-ps $(CLOCK_TREE_MAX_INSERTION_PS) \
-	  --max-skew-ps $(CLOCK_TREE_MAX_SKEW_PS) --report $(FLOW_BUILD)/reports/clock_tree.rpt
+	  --max-skew-ps $(CLOCK_TREE_MAX_SKEW_PS) --report $(FLOW_BUILD)/reports/clock_tree.rpt --pending $(PENDING_FILE)
 
 # The judge must fail on the same arrivals under a limit below the figure, on a missing file and on a file cut short.
 clock-tree-check-selftest: clock-tree-arrivals
+	rm -f $(FLOW_BUILD)/reports/clock_tree_tight.pending
 	! $(CLOCK_TREE_JUDGE) --arrivals $(CLOCK_TREE_ARRIVALS) --max-insertion-ps $(CLOCK_TREE_MAX_INSERTION_PS) \
-	  --max-skew-ps 1 > $(FLOW_BUILD)/reports/clock_tree_tight.txt
+	  --max-skew-ps 1 --pending $(FLOW_BUILD)/reports/clock_tree_tight.pending > $(FLOW_BUILD)/reports/clock_tree_tight.txt
 	grep -q "^CLOCK-TREE FAIL: skew .* over the limit of 1 ps" $(FLOW_BUILD)/reports/clock_tree_tight.txt
+	grep -q "^clock-tree  *skew .* over the limit of 1 ps" $(FLOW_BUILD)/reports/clock_tree_tight.pending
 	! $(CLOCK_TREE_JUDGE) --arrivals $(FLOW_BUILD)/reports/clock_tree_absent.txt \
 	  --max-insertion-ps $(CLOCK_TREE_MAX_INSERTION_PS) --max-skew-ps $(CLOCK_TREE_MAX_SKEW_PS) \
 	  > $(FLOW_BUILD)/reports/clock_tree_absent_result.txt

@@ -4,6 +4,8 @@ FLOW_BUILD ?= $(FLOW_ROOT)/build/compositor
 FLOW_THREADS ?= 8
 FLOW_HOME ?= /opt/orfs/flow
 FLOW_PYTHON ?= python3
+# Own checks keep a row in the pending list while they miss (checks/pending_row.py).
+PENDING_FILE ?= $(FLOW_ROOT)/signoff/pending
 
 # CELL BARS
 # The platform bars every xp cell. The bar is written out per function so that the HB delay cells, which hold repair
@@ -115,7 +117,8 @@ check-floorplan: place
 	$(call FLOW_RUN,$(FLOW_BUILD)/3_place.odb,floorplan_facts,placed_facts) \
 	  FLOW_FACTS_FILE=$(FLOW_BUILD)/reports/placed_facts.json > /dev/null
 	$(FLOW_PYTHON) $(FLOW_ROOT)/scripts/check_floorplan.py --settings $(FLOW_DIR)/config.mk \
-	  --floorplan $(FLOW_BUILD)/reports/floorplan_facts.json --placed $(FLOW_BUILD)/reports/placed_facts.json
+	  --floorplan $(FLOW_BUILD)/reports/floorplan_facts.json --placed $(FLOW_BUILD)/reports/placed_facts.json \
+	  --pending $(PENDING_FILE)
 
 # The check must pass on the good case and fail on each bad one with the fault planted there.
 FLOW_CHECK_CASES = $(FLOW_ROOT)/tests/cases/floorplan
@@ -124,9 +127,11 @@ FLOW_CHECK_CASE = $(FLOW_PYTHON) $(FLOW_ROOT)/scripts/check_floorplan.py --floor
 check-floorplan-selftest:
 	mkdir -p $(FLOW_BUILD)
 	$(FLOW_CHECK_CASE) --placed $(FLOW_CHECK_CASES)/placed_facts.json --settings $(FLOW_CHECK_CASES)/settings.mk
+	rm -f $(FLOW_BUILD)/check_floorplan_bad_facts.pending
 	! $(FLOW_CHECK_CASE) --placed $(FLOW_CHECK_CASES)/placed_facts_bad.json --settings $(FLOW_CHECK_CASES)/settings.mk \
-	  > $(FLOW_BUILD)/check_floorplan_bad_facts.txt
+	  --pending $(FLOW_BUILD)/check_floorplan_bad_facts.pending > $(FLOW_BUILD)/check_floorplan_bad_facts.txt
 	grep -q "faces MY" $(FLOW_BUILD)/check_floorplan_bad_facts.txt
+	grep -q "^floorplan  *.*faces MY" $(FLOW_BUILD)/check_floorplan_bad_facts.pending
 	grep -q "mixes clocks" $(FLOW_BUILD)/check_floorplan_bad_facts.txt
 	! $(FLOW_CHECK_CASE) --placed $(FLOW_CHECK_CASES)/placed_facts.json --settings $(FLOW_CHECK_CASES)/settings_bad.mk \
 	  > $(FLOW_BUILD)/check_floorplan_bad_settings.txt

@@ -2,6 +2,7 @@
 import argparse
 import json
 import re
+import os
 import sys
 
 # TARGETS
@@ -213,4 +214,6 @@ def main():
 
 
 if __name__ == "__main__":
-    sys.exit(main())
+    sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "checks"))
+    import pending_row
+    sys.exit(pending_row.run(main, "floorplan", "CHECK-FLOORPLAN"))

@@ -2,6 +2,7 @@
 import argparse
 import re
 import statistics
+import os
 import sys
 
 HEADER = re.compile(r"^(clock|corner|parasitics|database|macros) (\S+)$")
@@ -143,4 +144,6 @@ def main():
 
 
 if __name__ == "__main__":
-    sys.exit(main())
+    sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "checks"))
+    import pending_row
+    sys.exit(pending_row.run(main, "clock-tree", "CLOCK-TREE"))
