@@ -78,7 +78,8 @@ as in the specification.
      - serious
      - Taps in the south band and channels, the stock tree below them with gated and free sinks together, large banks
        with few gates, flip-flop spread held to 40 ps, and a budget of 30 + 80 + 40 + 160 = 310 ps.
-     - routed database clock script (insertion and skew over every clk_core sink, SRAM pins included), not run yet
+     - routed database clock script (insertion and skew over every clk_core sink, SRAM pins included): 326.2 ps and
+       77.3 ps on route-1 after its ECO, 301.4 ps and 51.7 ps on route-2
    * - 9
      - At about 2 W/mm2, with one feed point per bump every 50 um, the drop scales from 2.7% at 1.6 W/mm2 to about
        3.4%. Without M7 straps, M8 reached the M5 and M6 straps only where it crossed them.
