@@ -12,3 +12,4 @@ signoff-1,2026-12-21,6d6eb18,16fa3f9,whole sign-off run on route-1 after eco-1,3
 route-2,2026-12-21,6d6eb18,a705818,detailed route and fill (die 328.320 wide),,,,,,0,0,,,86730,22.02,route-2.rst
 signoff-2,2026-12-21,6d6eb18,a705818,sign-off groups on route-2 before its ECO (no drc or gate-level simulation),23.3 (all clocks),0.0,,,-0.2 (fast),0,,12501,56.38,86730,22.02,signoff-2.rst
 ci-3,2026-12-21,6d6eb18,a705818,global placement (CI),-,-,-,-,-,,,,54.0,78596,23.74,ci-3.rst
+ci-4,2026-12-21,6d6eb18,61dc33d,global placement (CI),-,-,-,-,-,,,,54.1,79153,23.57,ci-4.rst
