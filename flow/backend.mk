@@ -108,7 +108,7 @@ clock-tree-check-selftest: clock-tree-arrivals
 	! $(CLOCK_TREE_JUDGE) --arrivals $(CLOCK_TREE_ARRIVALS) --max-insertion-ps $(CLOCK_TREE_MAX_INSERTION_PS) \
 	  --max-skew-ps 1 --pending $(FLOW_BUILD)/reports/clock_tree_tight.pending > $(FLOW_BUILD)/reports/clock_tree_tight.txt
 	grep -q "^CLOCK-TREE FAIL: skew .* over the limit of 1 ps" $(FLOW_BUILD)/reports/clock_tree_tight.txt
-	grep -q "^clock-tree  *skew .* over the limit of 1 ps" $(FLOW_BUILD)/reports/clock_tree_tight.pending
+	grep -q "^clock-tree  .*skew .* over the limit of 1 ps" $(FLOW_BUILD)/reports/clock_tree_tight.pending
 	! $(CLOCK_TREE_JUDGE) --arrivals $(FLOW_BUILD)/reports/clock_tree_absent.txt \
 	  --max-insertion-ps $(CLOCK_TREE_MAX_INSERTION_PS) --max-skew-ps $(CLOCK_TREE_MAX_SKEW_PS) \
 	  > $(FLOW_BUILD)/reports/clock_tree_absent_result.txt

@@ -371,7 +371,11 @@ puts "Clock trunk: $gate_count clock gates, now $::env(CLOCK_GATE_CELL)"
 # CLOCK_LEAF_LOADS, each on its own leaf buffer. The leaf buffers and the clock gates, which drive their own groups,
 # are grouped again into branches of at most CLOCK_BRANCH_LOADS, each on a branch buffer. The branch buffers are split
 # into CLOCK_SPLITS groups, each on a split buffer that the tap drives, so that no net of the tree spans a whole
-# quadrant. A group is also split while it spans more than CLOCK_GROUP_SPAN (width plus height). The stock builder's
+# quadrant. A leaf group is also split while it spans more than CLOCK_GROUP_SPAN (width plus height), and a branch
+# while it spans more than CLOCK_BRANCH_SPAN: a gate clone 37 um from its branch buffer saw a slew at its clock pin that
+# made its own delay 100 ps instead of 27, and its registers arrived 50 ps after all others (run signoff-3). A split
+# group is split again while it spans more than CLOCK_SPLIT_SPAN: split nets of 100 to 160 um left 0.34 ns of slew at
+# the far branch buffers' inputs (run signoff-3), so a tap may drive more than CLOCK_SPLITS splits. The stock builder's
 # binary tree put three or four levels below a tap, at about 40 ps a level, with long wires at the last one.
 proc hang_group {name master pins feed} {
   lassign [mean_location $pins] x y
@@ -409,11 +413,11 @@ foreach name $tap_nets {
     lappend drivers [hang_group "clock_leaf_[incr leaf_count]" $::env(CLOCK_LEAF_CELL) $group $tap_net]
   }
   set branches {}
-  foreach group [split_by_location $drivers $::env(CLOCK_BRANCH_LOADS)] {
+  foreach group [split_by_location $drivers $::env(CLOCK_BRANCH_LOADS) $::env(CLOCK_BRANCH_SPAN)] {
     lappend branches [hang_group "clock_branch_[incr branch_count]" $::env(CLOCK_BRANCH_CELL) $group $tap_net]
   }
   set limit [expr {int(ceil([llength $branches] / double($::env(CLOCK_SPLITS))))}]
-  foreach group [split_by_location $branches $limit] {
+  foreach group [split_by_location $branches $limit $::env(CLOCK_SPLIT_SPAN)] {
     hang_group "clock_split_[incr split_count]" $::env(CLOCK_SPLIT_CELL) $group $tap_net
   }
 }
