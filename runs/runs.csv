@@ -13,4 +13,4 @@ route-2,2026-12-21,6d6eb18,a705818,detailed route and fill (die 328.320 wide),,,
 signoff-2,2026-12-21,6d6eb18,a705818,sign-off groups on route-2 before its ECO (no drc or gate-level simulation),23.3 (all clocks),0.0,,,-0.2 (fast),0,,12501,56.38,86730,22.02,signoff-2.rst
 ci-3,2026-12-21,6d6eb18,a705818,global placement (CI),-,-,-,-,-,,,,54.0,78596,23.74,ci-3.rst
 ci-4,2026-12-21,6d6eb18,61dc33d,global placement (CI),-,-,-,-,-,,,,54.1,79153,23.57,ci-4.rst
-cts-2,2026-12-21,6d6eb18,(uncommitted: branch and split spans),clock tree stage on signoff-3's placement (estimates),0.6,,,,9.3 (slow),,,,,,,cts-2.rst
+cts-2,2026-12-21,6d6eb18,27157ea,clock tree stage on signoff-3's placement (estimates),0.6,,,,9.3 (slow),,,,,,,cts-2.rst
