@@ -19,6 +19,11 @@ count alone. The same run's electrical check found three branch buffers' inputs 
 split nets that spanned up to 159 um. With placement parasitics the tree stage showed neither (flip-flop spread
 32.2 ps, the clone's gate at 311.5 ps against a mean of 307.7 ps): the long wires come out only once routed.
 
+The sign-off's clocks check failed the same way on ``clk_noc``: ``u_axi_read_port/beat[64]`` arrives 89 ps after the
+mean of the port registers at the slow corner (10 of 310 over the 62.5 ps port skew), because its gate clone at
+(86.8, 163.9) hangs on ``clock_branch_135`` at (124.1, 150.7), whose own input ends a 42 um split net at 0.34 ns of
+slew.
+
 The tree now splits a branch group while it spans more than ``CLOCK_BRANCH_SPAN`` = 40 um (width plus height, as for
 leaf groups) and a split group while it spans more than ``CLOCK_SPLIT_SPAN`` = 100 um. The tree stage rerun on
 signoff-3's placed database, at 4 threads in a separate build folder, gives:
@@ -41,6 +46,12 @@ signoff-3's placed database, at 4 threads in a separate build folder, gives:
    * - hold repair after the tree: endpoints, buffers the log counts, area
      - 5,755, 153, +1.8%
      - 5,529, 4,100, +1.8%
+
+In the rerun, that ``clk_noc`` clone has a branch buffer of its own beside it (``clock_branch_174`` at (87.0, 163.9)),
+and ``u_write_west``'s clone 14 has one too (``clock_branch_37``). Both are now fed from a split buffer about 37 um
+away, so the long wire ends on a BUFx16f input driven from a split net of at most 101 um, in place of an ICG input at
+the end of a branch net; whether that holds the slew under 0.32 ns is known only once routed. Hanging such an outlier
+on the nearest branch instead would save the extra level.
 
 The placement-parasitic figures run 60 to 80 ps above the routed ones (signoff-3: 363.7 ps estimated, 303.9 ps
 routed for every register but the clone's four), so they judge the structure, not the limit. The two hold repairs
