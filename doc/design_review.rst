@@ -86,7 +86,8 @@ as in the specification.
      - serious
      - M7 straps are added, and each 16 um bump pad feeds the M9 straps under its whole footprint, which scales to
        about 1.6%. Pad size and pitch go in the integration notes.
-     - signoff ir check, with the pads as feed points (not run yet)
+     - signoff ir check, with the pads as feed points: VDD 1.86% (13.0 mV), VSS 1.34% (9.4 mV) on the database of
+       the pinned outline, with the locked 3.0 mW added to each SRAM's Liberty power (run signoff-3)
    * - 10
      - Line 0 after ``run`` or a reset always waits for its fill, so the sticky ``late_line`` is always set and carries
        no information.
