@@ -510,6 +510,13 @@ footprint. On this kit a grid fed at one point per bump, bumps 50 um apart, give
 to 2.7 x 2.0 / 1.6 = 3.4% at our density, over the limit. Fed on the straps under the whole 16 um pad, the same grid
 gives 1.3%, which scales to 1.3 x 2.0 / 1.6 = 1.6%, about half the limit.
 
+The sign-off configuration places the pads with their centres at x = 12.5 + 50i, y = 20.5 + 50j um for VDD and
+25 um further in both directions for VSS, 21 and 18 pads whose centres lie on the core, and feeds each M9 strap of the
+rail under a pad at points 2 um apart (scripts/bump_sources.py). The sign-off adds the locked 3.0 mW for each SRAM to
+the SRAM's own Liberty power, so the run counts about 6.2 mW an SRAM and errs high. On the database of the pinned
+outline the drop is 1.86% on VDD and 1.34% on VSS (run signoff-3); with one feed point per bump the same grid read
+3.85% on route-1 (run signoff-1).
+
 Timing and threshold voltage
 ----------------------------
 
