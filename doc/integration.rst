@@ -116,7 +116,10 @@ What the block assumes
   section of doc/specification.rst. The timing views carry the block's clock insertion delay, so the chip times its
   side of each port against that arrival.
 - The chip's bump pads are 16 um square and lie every 50 um for each rail in both directions, over the block. The block
-  feeds its M9 straps from the whole pad footprint, and its IR figure rests on this.
+  feeds its M9 straps from the whole pad footprint, and its IR figure rests on this. The sign-off assumes VDD pad
+  centres at x = 12.5 + 50i, y = 20.5 + 50j um from the die's lower left corner and VSS pads 25 um further in both
+  directions (scripts/bump_sources.py); a chip whose bumps fall elsewhere over the block should rerun the IR check
+  with its own map. The drop was 1.86% on VDD and 1.34% on VSS (run signoff-3).
 - Each SRAM draws 3.0 mW, which is an estimate. The twelve make 36 mW of the 60 to 90 mW expected for the block.
 - The static drop limit of 3% on each rail is this level's share. The chip adds its own drop on top.
 
