@@ -42,9 +42,13 @@ signoff: finish
 signoff-run:
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --record
 
+# Every own check runs even when one before it misses; the target then fails.
 signoff-own-checks:
-	$(MAKE) -k clock-tree-check clock-tree-check-selftest scan-shift scan-shift-selftest four-state check-floorplan
-	$(MAKE) vt-share VT_SHARE_DB=$(FLOW_BUILD)/6_final.odb -o place
+	status=0; \
+	$(MAKE) -k clock-tree-check clock-tree-check-selftest scan-shift scan-shift-selftest four-state check-floorplan \
+	  || status=1; \
+	$(MAKE) vt-share VT_SHARE_DB=$(FLOW_BUILD)/6_final.odb -o place || status=1; \
+	exit $$status
 
 clean:
 	rm -rf build/*
