@@ -77,7 +77,7 @@ Pin order
 The pins are placed at the floorplan and do not move after it. ``make handoff`` writes every pin with its edge,
 layer, direction and centre (``compositor_pins.txt`` and ``compositor_pins.csv``). The order below is read from the
 routed database of run route-1, from the south on the west and east edges and from the west on the north and south
-edges.
+edges; the pin file written from signoff-3's database places these pins at the same coordinates.
 
 .. list-table::
    :header-rows: 1
@@ -171,10 +171,9 @@ SRAM power assumption.
 Not yet done
 ------------
 
-- Clock insertion delay is 365.1 ps at the clock-tree stage of run route-1 (placement parasitics), over the 350 ps
-  limit, with 57.7 ps of skew. Routed figures follow from the clock-tree check on the final database.
-- Power and IR drop have been measured only on an older database (run signoff-dry-1): 104.4 mW at the typical
-  corner on the workload, and a VDD drop of 3.78%, which counts each SRAM at its Liberty power plus the 3.0 mW
-  assumed here.
-- The hand-off views have been written only from the routed database of run route-1, and the kit update ECO has not
-  been produced.
+- The views in the build's ``handoff`` folder were last written from the routed database of run signoff-3, which is
+  not signed off: its own clock-tree check misses (insertion 355.9 ps against 350, skew 100.7 ps against 80), the
+  ``clk_noc`` port skew is 99.2 ps against 62.5, and three clock branch inputs are at up to 0.349 ns against 0.32 ns.
+  Its power is 110.5 mW at the typical corner on the workload, and its IR drop 1.86% on VDD and 1.34% on VSS, both
+  with each SRAM at its Liberty power plus the 3.0 mW assumed here.
+- The kit update ECO has not been produced.
