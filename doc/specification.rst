@@ -387,9 +387,10 @@ box along its longer side:
    * - level
      - contents
    * - split
-     - four BUFx16f below each tap, so that no net of the tree spans a whole quadrant
+     - four BUFx16f below each tap, so that no net of the tree spans a whole quadrant, and more while a split group
+       spans over 100 um (width plus height)
    * - branch
-     - BUFx16f, each driving at most 12 leaf buffers and clock gates
+     - BUFx16f, each driving at most 12 leaf buffers and clock gates within 40 um (width plus height)
    * - last
      - a clock gate (ICGx5) for up to 16 gated registers, or a leaf buffer (BUFx12) for up to 20 free registers,
        each group within 40 um (width plus height)
@@ -431,7 +432,10 @@ balancing, is made up as follows:
 
 The plan's budget of 310 ps had no level between the taps and the gates. On the routed database of run route-1,
 with extracted parasitics, the latest sink arrives at 326.2 ps and the skew is 77.3 ps, within the 350 ps and 80 ps
-limits. Skew is at most 80 ps over all sinks, SRAM
+limits. The pass of run signoff-3 grouped branches by count alone and splits without a span; one gate clone then hung
+on a branch buffer 37 um away and its four registers arrived at 356 ps (skew 100.7 ps), while every other register
+arrived by 303.9 ps, and split nets of up to 159 um left 0.34 ns of slew at three branch inputs. The span limits on
+branch and split groups came from that run (cts-2) and are not routed yet. Skew is at most 80 ps over all sinks, SRAM
 clock pins included. The SRAMs have only a typical view, with a 50 ps hold time and a 10% derate at every corner. We
 hang their clock pins on the register tree at a point about 40 ps ahead of their input registers, which spends half of
 the skew budget, so the flip-flops' own spread is held to 40 ps. The offset covers most of the derated 55 ps hold time
