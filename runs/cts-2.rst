@@ -53,6 +53,30 @@ away, so the long wire ends on a BUFx16f input driven from a split net of at mos
 the end of a branch net; whether that holds the slew under 0.32 ns is known only once routed. Hanging such an outlier
 on the nearest branch instead would save the extra level.
 
+The same folder was then taken through global route (4 threads, 53 minutes), beside signoff-3's database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure, global route
+     - signoff-3's pass
+     - spans held
+   * - overflow, wire length
+     - 0, 730,440 um
+     - 0, 731,445 um
+   * - slew repair: violations found, buffers, nets
+     - 387, 1,113, 377
+     - 394, 1,123, 384
+   * - setup before and after repair (flow's estimate, slow corner)
+     - -46.3 to +0.1 ps
+     - -54.8 to +0.3 ps
+   * - hold before repair, endpoints, buffers inserted
+     - -118.7 ps (TNS -16,693 ps), 615, 634
+     - -24.2 ps (TNS -333 ps), 321, 314
+
+Global routing stays clean and hold needs half the buffers. Detailed routing was not started in this session, so the
+routed clock figures are still to come.
+
 The placement-parasitic figures run 60 to 80 ps above the routed ones (signoff-3: 363.7 ps estimated, 303.9 ps
 routed for every register but the clone's four), so they judge the structure, not the limit. The two hold repairs
 add the same area although the log counts 153 buffers against 4,100; why the counts differ was not traced. The change has not been
