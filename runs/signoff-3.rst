@@ -21,7 +21,7 @@ footprint), and took 54 minutes. The own checks ran beside it from the same make
 
 The verdict is ``SIGNOFF FAIL``. The two failing checks were not on the pending list when the run started; they are
 listed there now with their figures, beside the own clock-tree check's row. ``signoff run --only clocks,electrical``
-on the same database with those rows (at ef23b77, ``--out build/signoff/pending-check``, -j 4) reads both ``OPEN``.
+on the same database with the rows of 55c96c7 (``--out build/signoff/pending-check``, -j 4) reads both ``OPEN``.
 
 The flow
 --------
