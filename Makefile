@@ -34,7 +34,7 @@ vt-share: place
 # Rebuilds every stage whose inputs changed, through the GDS, then runs the whole sign-off with --record and the own
 # checks on the routed design. With -k every check runs even when an earlier one fails, and the target then fails.
 # The block is one flat level, so there is no flat timing across a hierarchy to check.
-SIGNOFF_JOBS ?= 8
+SIGNOFF_JOBS ?= 12
 
 signoff: finish
 	$(MAKE) -k signoff-run signoff-own-checks

@@ -4,7 +4,8 @@ signoff-3: make signoff from a clean build, with the frozen outline
 ``make signoff`` rebuilt the design from an empty build folder at 8 flow threads (flow d55c93d, RTL 6d6eb18, the frozen
 outline pinned): synthesis 12:26, routed and streamed by 15:10. Its whole ``signoff run`` was replaced, as it started,
 by the same command at ``-j 12`` with ``--record`` (configuration a72e8d7, which feeds the IR check from the whole pad
-footprint), and took 54 minutes. The own checks ran beside it from the same make.
+footprint), and took 54 minutes. The own checks ran beside it from the same make. ``make signoff`` now runs the
+sign-off at ``-j 12`` by default (``SIGNOFF_JOBS``).
 
 .. code-block:: text
 
