@@ -17,3 +17,4 @@ cts-2,2026-12-21,6d6eb18,27157ea,clock tree stage on signoff-3's placement (esti
 signoff-3,2026-12-21,6d6eb18,d55c93d,make signoff from a clean build and its whole sign-off run (config a72e8d7),14.0 (all clocks),0.0,,,+4.4 (fast),0,0,12758,57.02,89058,21.50,signoff-3.rst
 ci-5,2026-12-21,6d6eb18,55c96c7,global placement (CI),-,-,-,-,-,,,,54.1,79153,23.57,ci-5.rst
 cts-2 (global route),2026-12-21,6d6eb18,27157ea,global route with the tree's span limits,0.3 (after repair; -54.8 before),,,,-24.2 before repair (slow),0,,,,,,cts-2.rst
+route-3,2026-12-21,6d6eb18,27157ea,detailed route and hold ECO of cts-2's folder (4 and 14 threads),15.2 (flow's view),,,,+4.1 (fast; flow's view),0,0,,,,,route-3.rst
