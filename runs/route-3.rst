@@ -28,3 +28,10 @@ repeat this database exactly; it is a judgement of the change, not the release d
 Both limits now hold, but with 6.7 ps and 6.6 ps to spare, and the mean arrival is 22 ps later than signoff-3's:
 the west-north tap's registers arrive 15 to 20 ps after the other three taps', and its latest register
 (``u_lane_1/u_line_buffer/inset_word_hold[77]``) sets both figures. That tail was not traced in this session.
+
+``signoff run --only clocks,electrical,slack -D flow_build=build/next`` on this database (-j 12, with signoff-3's
+pending rows in place) passes every measured item: ``clk_noc`` port skew 9.9 / 8.6 / 10.5 ps at SS / TT / FF
+(limit 62.5; signoff-3 99.2), no pin over the 0.32 ns slew limit (worst 0.303 ns, a clock gate's SE pin),
+clock-pin slew 45.9 ps at TT (limit 60), and slack 36 of 36 (setup +15.2 ps, hold +4.1 ps). It fails only
+because the two pending rows written for signoff-3 have nothing left to cover here. The whole sign-off was not run
+on this database.
