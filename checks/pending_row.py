@@ -1,6 +1,7 @@
 """Keep an own check's row in the pending list while the check misses.
 
-An own check is run as pending_row.run(main, KEY, PREFIX). With --pending FILE on its command line, a run that fails
+An own check is run as pending_row.run(main, KEY, PREFIX). With --pending FILE on its command line (and
+--pending-key NAME for a second database's row), a run that fails
 writes the row 'KEY  text' into FILE, where text is what the check printed after 'PREFIX FAIL' (or on the lines before
 a bare 'PREFIX FAIL'); a run that passes removes the row. KEY has no colon, so that the sign-off reads the row as the
 project's own. Without --pending, nothing is written.
@@ -14,16 +15,16 @@ import sys
 import traceback
 
 
-def _take_option(argv):
-    """Remove --pending FILE (or --pending=FILE) from argv and return FILE, or None."""
+def _take_option(argv, option="--pending"):
+    """Remove OPTION VALUE (or OPTION=VALUE) from argv and return VALUE, or None."""
     for index, arg in enumerate(argv):
-        if arg == "--pending":
+        if arg == option:
             if index + 1 >= len(argv):
-                raise SystemExit("--pending needs a file")
-            path = argv[index + 1]
+                raise SystemExit(f"{option} needs a value")
+            value = argv[index + 1]
             del argv[index:index + 2]
-            return path
-        if arg.startswith("--pending="):
+            return value
+        if arg.startswith(option + "="):
             del argv[index]
             return arg.split("=", 1)[1]
     return None
@@ -73,8 +74,10 @@ def update(path, key, text):
 
 
 def run(main, key, prefix):
-    """Run main() with --pending taken off sys.argv, and keep the row in step with its verdict."""
+    """Run main() with --pending (and --pending-key, which names the row in place of KEY) taken off sys.argv, and
+    keep the row in step with its verdict."""
     path = _take_option(sys.argv)
+    key = _take_option(sys.argv, "--pending-key") or key
     tee = _Tee(sys.stdout)
     code = 0
     try:
