@@ -3,29 +3,41 @@
 SHELL := /bin/bash
 PYTHON ?= python3
 CONFIG := signoff/compositor.toml
+ECO_CONFIG := signoff/compositor_eco.toml
 NUM_CORES ?= 8
 
-.PHONY: all test model-test bench mutants early check-floorplan check-floorplan-selftest signoff signoff-run \
-  signoff-own-checks clean
+.PHONY: all test model-test bench coverage mutants early check-floorplan check-floorplan-selftest signoff signoff-run \
+  signoff-own-checks signoff-eco-run clean
 
 all: test
 
 include flow/flow.mk
 include checks/checks.mk
 include flow/handoff.mk
+include flow/kitupdate.mk
+include flow/whatif.mk
+include flow/eco.mk
 
 # CI ENTRY
-test: model-test four-state four-state-selftest vt-share-selftest bench flow-ci flow-ci-selftest early check-floorplan \
-  check-floorplan-selftest vt-share
+# CI runs these side by side. The three sign-off runs take 7 of the 15 cores and the flow takes 8 threads.
+test: model-test four-state four-state-selftest vt-share-selftest kit-update-selftest bench coverage mutants flow-ci \
+  flow-ci-selftest early check-floorplan check-floorplan-selftest vt-share
 
 model-test:
 	$(PYTHON) -m pytest -q -p no:cacheprovider model
 
+# Every sign-off run empties its folder first, so runs that go side by side each have their own.
 bench:
-	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage
+	signoff run $(CONFIG) --only lock,design,bench -j 1 --out build/signoff/compositor.bench
 
-early: flow-ci
-	signoff run $(CONFIG) --early $(PLACED_ODB)
+coverage:
+	signoff run $(CONFIG) --only coverage -j 1 --out build/signoff/compositor.coverage
+
+mutants:
+	signoff run $(CONFIG) --only mutants -j 5 --out build/signoff/compositor.mutants
+
+early: global-place
+	signoff run $(CONFIG) --early $(PLACED_ODB) -j 4
 
 # The Vt share is read on the placed database.
 vt-share: place
@@ -37,10 +49,14 @@ vt-share: place
 SIGNOFF_JOBS ?= 12
 
 signoff: finish
-	$(MAKE) -k signoff-run signoff-own-checks
+	$(MAKE) -k signoff-run signoff-own-checks signoff-eco-run kit-eco-checks
 
 signoff-run:
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --record
+
+# The kit-update ECO starts from the frozen routed database that the run above judged.
+signoff-eco-run: kit-eco-finish
+	signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) --record
 
 # Every own check runs even when one before it misses; the target then fails.
 signoff-own-checks:

@@ -5,7 +5,8 @@ PROJECT_DIR := $(abspath $(FLOW_CONFIG_DIR)/..)
 export DESIGN_NAME = compositor
 export DESIGN_NICKNAME = compositor
 export PLATFORM = asap7
-export VERILOG_FILES = $(addprefix $(PROJECT_DIR)/,$(shell python3 -c "import json; print(' '.join(json.load(open('$(PROJECT_DIR)/design.json'))['files']))"))
+# Expanded once, because the stock makefiles expand it about 60 times in each make and every expansion starts Python.
+export VERILOG_FILES := $(addprefix $(PROJECT_DIR)/,$(shell python3 -c "import json; print(' '.join(json.load(open('$(PROJECT_DIR)/design.json'))['files']))"))
 export SDC_FILE = $(FLOW_CONFIG_DIR)/constraints/compositor.sdc
 export FLOW_SDC_FILE = $(SDC_FILE)
 export FLOW_SCRIPTS = $(FLOW_CONFIG_DIR)/scripts

@@ -44,7 +44,8 @@ FLOW_GLOBAL_PLACE_INPUTS = --after floorplan --sections PLACEMENT --files $(FLOW
 FLOW_PLACE_INPUTS = --after global_place --files $(FLOW_DIR)/scripts/read_constraints.tcl \
   $(FLOW_DIR)/scripts/detail_place_post.tcl
 
-.PHONY: synth floorplan global-place place placed-timing place-picture flow-ci flow-ci-selftest check-floorplan check-floorplan-selftest
+.PHONY: synth floorplan global-place place placed-timing place-picture flow-ci flow-ci-selftest floorplan-facts \
+  check-floorplan check-floorplan-selftest
 
 # $(1) stamp, $(2) database the stage leaves, $(3) stamp inputs, $(4) ORFS targets, $(5) ORFS clean target
 define FLOW_STAGE
@@ -110,10 +111,14 @@ flow-ci-selftest: global-place
 	grep -q "^constraints, func: .*no_such_port\|^constraints, func: .*STA-" $(FLOW_CI_BAD)/verdict.txt
 	@echo "flow-ci-selftest: the CI checks fail the planted macro, supply and constraint faults"
 
-check-floorplan: place
-	rm -f $(FLOW_BUILD)/reports/floorplan_facts.json $(FLOW_BUILD)/reports/placed_facts.json
+# The floorplan's facts are read beside global placement.
+floorplan-facts: floorplan
+	rm -f $(FLOW_BUILD)/reports/floorplan_facts.json
 	$(call FLOW_RUN,$(FLOW_BUILD)/2_floorplan.odb,floorplan_facts,floorplan_facts) \
 	  FLOW_FACTS_FILE=$(FLOW_BUILD)/reports/floorplan_facts.json > /dev/null
+
+check-floorplan: place floorplan-facts
+	rm -f $(FLOW_BUILD)/reports/placed_facts.json
 	$(call FLOW_RUN,$(FLOW_BUILD)/3_place.odb,floorplan_facts,placed_facts) \
 	  FLOW_FACTS_FILE=$(FLOW_BUILD)/reports/placed_facts.json > /dev/null
 	$(FLOW_PYTHON) $(FLOW_ROOT)/scripts/check_floorplan.py --settings $(FLOW_DIR)/config.mk \
