@@ -121,6 +121,9 @@ What the block assumes
   directions (scripts/bump_sources.py); a chip whose bumps fall elsewhere over the block should rerun the IR check
   with its own map. The drop was 1.86% on VDD and 1.34% on VSS (run signoff-3).
 - Each SRAM draws 3.0 mW, which is an estimate. The twelve make 36 mW of the 60 to 90 mW expected for the block.
+  The sign-off counts each SRAM at its Liberty power on the workload (about 3.2 mW) plus the locked 3.0 mW, about
+  6.2 mW an SRAM and 74 mW for the twelve, so the block's power and IR figures below lie above what the 3.0 mW
+  assumption gives, by about 38 mW.
 - The static drop limit of 3% on each rail is this level's share. The chip adds its own drop on top.
 
 Hand-off views

@@ -516,8 +516,12 @@ gives 1.3%, which scales to 1.3 x 2.0 / 1.6 = 1.6%, about half the limit.
 
 The sign-off configuration places the pads with their centres at x = 12.5 + 50i, y = 20.5 + 50j um for VDD and
 25 um further in both directions for VSS, 21 and 18 pads whose centres lie on the core, and feeds each M9 strap of the
-rail under a pad at points 2 um apart (scripts/bump_sources.py). The sign-off adds the locked 3.0 mW for each SRAM to
-the SRAM's own Liberty power, so the run counts about 6.2 mW an SRAM and errs high. On the database of the pinned
+rail under a pad at points 2 um apart (scripts/bump_sources.py).
+
+The power figure of the sign-off configuration (``power.macro_mw``) is the locked 3.0 mW, and we keep it. The sign-off
+adds it to each SRAM's own Liberty power, which is about 3.2 mW on the workload, so the power and IR runs count about
+6.2 mW an SRAM, 74 mW for the twelve, where this specification assumes 3.0 mW, 36 mW for the twelve. Both figures
+therefore bound the specification's case from above, by about 38 mW of power. On the database of the pinned
 outline the drop is 1.86% on VDD and 1.34% on VSS (run signoff-3); with one feed point per bump the same grid read
 3.85% on route-1 (run signoff-1).
 

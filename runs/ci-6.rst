@@ -1,7 +1,7 @@
 ci-6: CI with its parts side by side
 ====================================
 
-``bash .ci/run`` on a fresh clone of the uncommitted state of branch ci, to be committed (a875a2f with the changes
+``bash .ci/run`` on a fresh clone of 939cf78 (a875a2f with the changes
 below), with an empty home folder and ``CI=true``. It ran at lower priority beside a sign-off flow at 8 threads, which
 was in detailed route for the whole run, and an ECO run at 2 threads. ``make -j 8 test`` passed in 23 minutes 38
 seconds. The same CI on a875a2f as it stood took 29 minutes 45 seconds an hour earlier on the same machine, beside the

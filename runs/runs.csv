@@ -18,4 +18,4 @@ signoff-3,2026-12-21,6d6eb18,d55c93d,make signoff from a clean build and its who
 ci-5,2026-12-21,6d6eb18,55c96c7,global placement (CI),-,-,-,-,-,,,,54.1,79153,23.57,ci-5.rst
 cts-2 (global route),2026-12-21,6d6eb18,27157ea,global route with the tree's span limits,0.3 (after repair; -54.8 before),,,,-24.2 before repair (slow),0,,,,,,cts-2.rst
 route-3,2026-12-21,6d6eb18,27157ea,detailed route and hold ECO of cts-2's folder (4 and 14 threads),15.2 (flow's view),,,,+4.1 (fast; flow's view),0,0,,,,,route-3.rst
-ci-6,2026-12-21,6d6eb18,"uncommitted state of branch ci, to be committed",global placement (CI),-,-,-,-,-,,,,54.1,79153,23.57,ci-6.rst
+ci-6,2026-12-21,6d6eb18,939cf78,global placement (CI),-,-,-,-,-,,,,54.1,79153,23.57,ci-6.rst
