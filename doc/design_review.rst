@@ -140,46 +140,53 @@ as in the specification.
        register 363.7 ps), against the 350 ps limit. The trunk and H-tree take 198 ps, balancing to the latest branch
        adds no margin, and the kit update's wire capacitance would add about 9 ps.
      - serious
-     - Not fixed in this pass. The next tree shortens the latest paths (tap positions at the sink centres, stronger
-       split and branch buffers on late branches) instead of delaying early ones, and the specification budgets OCV,
-       routing and the kit update.
-     - own clock-tree check on the routed database; clock-tree check on the ECO database
+     - Partly fixed. The span limits (run cts-2) bring the routed tree to 343.3 ps and 73.4 ps (route-3 and signoff-4).
+       The late west-north quadrant was traced to tap nets of seven or eight splits over about 190 um; tap groups at
+       the splits' centres raised the balance target by 27 ps at the tree stage and were dropped (run cts-3). The kit
+       update's 7.3 ps is taken back by the ECO's clock step (run eco-1).
+     - own clock-tree check on the routed database (signoff-4); clock-tree check on the ECO database (eco-1)
    * - 18
      - Branches are balanced on placement estimates only. The flip-flops spread 34.6 ps at the tree stage, and in run
        backend-1 branches balanced within 28 ps spread 190 ps once routed. Leaf clock nets route on M2 to M4.
      - serious
-     - Partly fixed: the new tree has no builder trees below gates, and balancing no longer overshoots. A second
-       balance after global route is still to come.
+     - Partly fixed: the new tree has no builder trees below gates, and balancing no longer overshoots. Routed, the
+       flip-flops spread 67.7 ps (route-3). A second balance on global-route parasitics is still to come.
      - own clock-tree check on the routed database
    * - 19
      - Four of the twelve SRAM clock pins arrive after their own input registers (lead -15.2 ps) instead of 40 ps
        ahead, because within 60 um of those pins only points at about 300 ps exist and the SRAM's own buffer adds
        54 ps.
      - serious
-     - Not fixed in this pass. Each SRAM pin is to be fed from a split-level point, and the post hook is to fail on a
-       lead outside 30 to 50 ps.
+     - Not fixed. Feeding each SRAM pin from a split or tap output with a 30 to 50 ps window was tried: even the
+       tap outputs gave leads of 20.9 to 41.0 ps, three under 30, because the SRAM's own buffer and its long feed
+       wire take 120 to 150 ps (run cts-4). The post hook does not check the window, and the SRAM inputs keep
+       their hold buffers.
      - SRAM clock lines of the clock-tree log; own clock-tree check (SRAM rows)
    * - 20
      - The kit-update ECO swaps cells and repairs data paths only, so nothing brings the clock back inside its limits
        once the wires are heavier (insertion 365.1 to 373.7 ps, estimated). No tree cell is barred by the update (the
        gates are LVT ICGx5, the tree buffers SLVT BUFx16f and BUFx12, the flops LVT).
      - serious
-     - Open for the ECO: a clock step that upsizes buffers on the latest path, or margin at freeze.
-     - clock-tree check on the ECO database, barred-cell count
+     - Fixed in the ECO. Measured under the update, insertion rises by 7.3 ps to 350.6 ps (run whatif-1). The ECO
+       makes the 47 clock gates whose registers arrive after 335 ps SLVT, which gives 345.5 ps and 70.0 ps on
+       route-3's database (run eco-1). No tree cell is barred.
+     - clock-tree check and barred-cell count on the ECO database (eco-1)
    * - 21
      - The cloned gates share their enable nets: one AND4x1 drives 36 to 39 gates of a return-FIFO entry with
        118 fF against 46 fF, and 806 enable and 995 test-enable pins exceed the 320 ps slew limit at the tree stage.
      - serious
-     - The design repair at global route buffers these nets. Whether it holds on the routed database is judged by
-       sign-off's slew, capacitance and gating checks.
-     - sign-off electrical and slack (gating) items
+     - Holds on the frozen design: sign-off's electrical and slack items pass (signoff-4), the worst pin being a
+       return-FIFO clone's SE pin at 316 ps at the fast corner. Under the kit update 13 such SE pins reach 330 ps,
+       which a faster driver does not mend (run eco-1). Open: split the test-enable net of the clone groups at its
+       cause.
+     - sign-off electrical and slack (gating) items; ECO sign-off electrical
    * - 22
      - Chains stitched by location cross branches whose arrivals differ by up to 37 ps at the fast corner, so hold
        repair put 5,050 HB cells on the tree-stage database, 3,715 of them only on scan inputs, and a 35 ps margin at
        global route asks for more.
      - moderate
-     - Not fixed in this pass: restitching after the tree by clock group, from later to earlier branches, is the
-       next step.
+     - Not fixed. Routed, 4,358 of the 5,567 hold (HB) cells feed scan inputs only (route-3), so restitching after
+       the tree by clock group, from later to earlier branches, is still worth doing. Hold passes at every corner.
      - count of hold cells at scan inputs; sign-off hold at the fast corner; scan shift simulation
    * - 23
      - The specification still called the clock buffers LVT and counted 86 gates and 1,094 gate cells; the netlist

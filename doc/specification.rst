@@ -439,7 +439,16 @@ branch and split groups came from that run (cts-2) and are not routed yet. Skew 
 clock pins included. The SRAMs have only a typical view, with a 50 ps hold time and a 10% derate at every corner. We
 hang their clock pins on the register tree at a point about 40 ps ahead of their input registers, which spends half of
 the skew budget, so the flip-flops' own spread is held to 40 ps. The offset covers most of the derated 55 ps hold time
-and leaves few hold buffers on the SRAM inputs.
+and leaves few hold buffers on the SRAM inputs. On the routed tree the leads are smaller than that, because the points
+within reach of the SRAM pins lie low in the tree; feeding the pins from split-level points was tried and put aside
+(run cts-4).
+
+On route-3 the west-north tap's registers arrive 15 to 20 ps after the other taps' and set both the insertion delay
+(343.3 ps) and the skew (73.4 ps). Each north tap drives seven or eight split buffers over about 190 um, and the split
+inputs there arrive 29 ps later on average than in the south, where a tap drives four over about 125 um (run cts-3).
+Dividing the north taps into groups at the centres of their splits raised the balance target by 27 ps at the tree
+stage, so the tree is kept as it is. The kit update adds 7.3 ps of insertion and 1.7 ps of skew, which the ECO takes
+back by making the clock gates of the latest branches SLVT (Kit update ECO below).
 
 
 Port budgets count from the mean clock arrival at the registers, so the insertion delay cancels out of them. What the
@@ -529,9 +538,12 @@ Timing and threshold voltage
 ----------------------------
 
 At the slow corner (SS, 0.63 V, 100 C), 909 ps less 27 ps of setup uncertainty leaves 882 ps, and the 5% OCV derates
-take about 50 ps more from a full-length path, so a clk_core stage has about 830 ps. We close the frozen design with 20
-to 30 ps of setup margin held back for the kit update's heavier wires, and trial placement must come within 5% of the
-period. Hold uses 8 ps of uncertainty and is also met at the fast corner.
+take about 50 ps more from a full-length path, so a clk_core stage has about 830 ps. Trial placement must come within
+5% of the period. Hold uses 8 ps of uncertainty and is also met at the fast corner. The plan held back 20 to 30 ps of
+setup for the kit update's heavier wires. The routed design leaves 15.2 ps at the slow corner, and the update takes
+17.7 ps of it (run whatif-1), so the kit-update ECO repairs setup to 10 ps and hold to 5 ps by flavour swaps (Kit
+update ECO below). The 5 ps of hold also covers the 4 to 6 ps by which hold inside a block has read worse in flat chip
+timing.
 
 Hold and slew are repaired at global route, hold with 10 ps of margin and slew to 30% below the 0.32 ns limit,
 because the routed wires come out slower than their estimate there. The last few picoseconds of hold are mended on
@@ -551,21 +563,77 @@ function in another size, so a frozen design that used them could not be swapped
 Kit update ECO
 --------------
 
-A script derives the update from the installed kit at build time. It bars every xp33 combinational cell in all three
-Vt flavours and every SLVT flop, and raises wire capacitance per unit length by 10% on M1 to M4 and 6% on M5 to M7, in
-both the placement estimates and extraction.
+scripts/kit_update.py derives the update from the installed kit at build time (``make kit-update``). It finds the
+barred cells by reading the kit's Liberty (every xp33 combinational cell in the three flavours and every SLVT
+flip-flop, 116 cells), and writes under build/kitupdate a copy of the platform's layer RC and of its OpenRCX rules
+with capacitance per unit length raised by 10% on M1 to M4 and 6% on M5 to M7. Resistance and every other value stay
+the kit's.
 
-The update goes in as an ECO script on the frozen routed database, whose RTL and scripts stay as they are so that make
-rebuilds it. The script:
+The frozen design's RTL and scripts stay as they are, so make still rebuilds its database. The ECO (``make kit-eco``,
+flow/eco.mk) starts from a copy of the frozen routed database before fill, in a build folder of its own, and changes
+nothing but threshold-voltage flavours. In this kit a cell's three flavours share their layout, so no cell moves, no
+wire changes, and the outline, pins and macros stay exactly as frozen. Every session times with the update's
+extraction, one corner a session:
 
-1. counts barred instances and swaps any it finds for an allowed cell of the same function,
-2. repairs timing with allowed cells only, under the new wire loads,
-3. routes incrementally.
+1. Each barred instance is replaced by an allowed twin of the same layout (an SLVT flip-flop by its LVT twin). An
+   xp33 cell has no such twin, so the step stops on one. The frozen design bars every xp cell but the HB delay cells,
+   and its flip-flops are LVT, so it has none.
+2. Clock gates whose registers arrive after 335 ps at the slow corner are made SLVT, which brings the latest gated
+   branches in by a few picoseconds.
+3. The driver of each pin over 310 ps of slew at the fast corner is made one flavour faster.
+4. Cells on each path under 10 ps of setup at the slow corner are made one flavour faster, registers excepted.
+5. The hold ECO of the frozen flow then runs at the fast, typical and slow corners with 5 ps of hold margin and 5 ps
+   of setup margin.
+6. The stock finishing steps fill, extract and stream the ECO database with the update's layer RC and rules.
 
-The frozen design should hold no barred cell, so the main work is closing timing under the heavier wires, for which
-the 20 to 30 ps margin and the 54% start are kept. The ECO keeps the outline, pins and macro placement, leaves zero
-barred instances, and signs off under ``signoff/compositor_eco.toml`` with the same limits and a ``[frozen]`` table.
-Any RTL or test change goes in as a patch in eco/, which make applies to a copy.
+The ECO signs off under ``signoff/compositor_eco.toml``, with the same limits, the update's rules in every corner, and
+a ``[frozen]`` table whose start is the frozen routed database and which keeps the ports, pins and their order, the
+outline, the placement and the logic. Its own checks are the barred-cell count (zero on the ECO database), the
+clock-tree check and the SLVT share, each with its own row in signoff/pending while it misses. Any RTL or test change
+would go in as a patch in eco/, which make applies to a copy; none has been needed.
+
+Margin for the update
+~~~~~~~~~~~~~~~~~~~~~
+
+We timed route-3's database (the tree with span limits) with both sets of rules before deciding how the limits are
+kept after the ECO (run whatif-1). The update costs 7.3 ps of insertion delay and 1.7 ps of skew, 17.7 ps of setup at
+the slow corner, 0.7 ps of hold at the fast corner and 15 ps of slew on the worst pins. The frozen tree leaves 6.7 ps
+of insertion, and setup at the slow corner leaves 15.2 ps, so margin alone does not carry the update, and lowering
+insertion in the frozen tree failed twice at the tree stage (runs cts-3 and cts-4). We therefore keep the limits with
+the repair steps above, which the trial on route-3's database shows to be enough for clock, setup and hold (run
+eco-1):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - frozen, kit's rules
+     - frozen, update's rules
+     - after the ECO
+   * - clk_core insertion delay (limit 350 ps)
+     - 343.3 ps
+     - 350.6 ps
+     - 345.5 ps
+   * - clk_core skew (limit 80 ps)
+     - 73.4 ps
+     - 75.1 ps
+     - 70.0 ps
+   * - setup WNS, slow corner
+     - +15.2 ps
+     - -2.5 ps
+     - +10.7 ps
+   * - hold WNS, fast corner
+     - +4.1 ps
+     - +3.4 ps
+     - +6.0 ps
+   * - worst slew, fast corner (limit 320 ps)
+     - 316.0 ps
+     - 331.0 ps
+     - 329.8 ps
+
+Slew is not recovered. The 13 pins over the limit are test-enable pins of the return FIFO's gate clones, on one net
+whose slew is set by its wire, so a faster driver takes off only 1.2 ps. That net must be split at its cause in the
+frozen flow (design review row 21), or buffered and routed again in the ECO.
 
 Verification
 ------------

@@ -1,54 +1,55 @@
-eco-1: hold ECO on route-1's routed database
-=============================================
+eco-1: the kit-update ECO tried on route-3's database
+=====================================================
 
-Route-1 ended with two hold misses at the fast corner that the repair at global route had left at +10 ps on
-estimated wires: -0.2 ps at ``u_write_west/out_data[73]`` (clk_core) and -2.2 ps at ``u_axi_read_port/beat[34]``
-(clk_noc, from ``axi_rdata[30]``). A rerouting repair had failed before (run repair-1), because the router took
-every net with a guide as one to route.
+``make kit-eco-checks`` ran the kit-update ECO on route-3's routed database (``5_route.odb``, after the hold ECO and
+before fill) in a build folder of its own, at 2 threads, with the update derived by scripts/kit_update.py. Every
+step swaps threshold-voltage flavours only, so no cell moves and no wire changes. The steps and what they did:
 
-We added a stage between routing and finishing (``make eco``, flow/scripts/eco_hold.tcl) that moves no wire. In this
-kit the SLVT, LVT and RVT layouts of a cell differ only in their implant layer, so a swap to a slower flavour keeps
-every pin and every routed shape. The stage extracts the filled database, times it at the slow, typical and fast
-corners at once with the flow's constraints, and swaps the cells on each missing endpoint's worst hold path one
-flavour slower, most setup slack first, as long as every path through the cell keeps 2 ps of setup. The finishing
-steps (fill, final report, GDS) then ran as usual.
+.. list-table::
+   :header-rows: 1
 
-It ran on route-1's ``5_3_fillcell.odb`` in build/compositor at 8 threads, with flow 270383b, in about 8 minutes
-(3 minutes of it extraction), and again with the two-session stage described below. The finishing steps were started by hand with the same ORFS targets as ``make finish``,
-because the folder's stage stamps came from route-1's own folder.
+   * - step (corner)
+     - result
+   * - barred cells
+     - 0 barred instances before and after
+   * - clock gates on late branches (slow)
+     - 47 ICGx5 whose registers arrive after 335 ps made SLVT
+   * - drivers of slew misses (fast)
+     - 18 pins over 310 ps, all on one net; its driver ``wire17220`` BUFx24 made LVT from RVT
+   * - setup (slow)
+     - 37 endpoints under 10 ps; 6 cells one flavour faster; -2.5 ps to +10.7 ps
+   * - hold (fast, typical, slow)
+     - 5 cells one flavour slower at the fast corner; 3.4 ps to 6.0 ps; nothing taken back for setup
+   * - fill, extraction with the update's rules, GDS
+     - stock finishing steps, with the update's layer RC and rules
 
-.. code-block:: text
+A first version swapped the clock gates inside the timing session with ``replace_cell``, and the timer then read a
+setup slack of -1435 ps at the slow corner. The swaps are now written out and applied to the database, and the next
+session times it afresh. The slew step first read no violator at all, because ``with_output_to_variable`` was called
+with the command in place of the variable's name; it now fails unless it reads as many violators as the timer counts.
 
-   before  slow     setup      3.2 ps, hold     23.0 ps
-   before  typical  setup    176.5 ps, hold     12.5 ps
-   before  fast     setup    237.0 ps, hold     -2.2 ps
-   fast corner: 2 endpoints under the hold margin
-     u_write_west/out_data[73]$_DFF_P_/D (fast, -0.2 ps): place10536 BUFx5_ASAP7_75t_L -> BUFx5_ASAP7_75t_R
-     u_axi_read_port/beat[34]$_DFF_P_/D (fast, -2.2 ps): input211 BUFx2_ASAP7_75t_L -> BUFx2_ASAP7_75t_R
-   swaps: 2, taken back for setup: 0
-   still missing hold: u_axi_read_port/beat[34]$_DFF_P_/D (fast, -0.0 ps)
-   after   fast     setup    237.0 ps, hold     -0.0 ps
-
-The first try wrote its database from the session that had run the extraction. The sign-off's lvs check then
-failed on that GDS, although it had passed on route-1's own:
+The own checks on the ECO database:
 
 .. code-block:: text
 
-   FAIL  lvs          6 of 7 items passed, 794 s
-         fail gds/wires: 16 wires, vias or pins of the database are missing from the GDS: on M2 at 286.134 13.383 um,
-         on M2 at 296.394 16.317 um, on M2 at 194.376 23.175 um, on M2 at 296.394 23.643 um, ...
+   BARRED-CELLS PASS: no barred instance among 550336
+   CLOCK-TREE PASS: insertion delay 345.5 ps, skew 70.0 ps over 10416 flip-flops and 12 SRAM clock pins
+   VT-SHARE PASS: SLVT is 21.58% of 89177 logic cells, limit 25%
 
-All 16 points sit on SDFHx1 pins, none near a swapped cell. In the DEF written from the new database the wires are
-encoded in another order (the extraction re-orders each net's wire), and at 286.134 13.383 the M2 wire that started
-at 286.131 um, inside the flop's pin, started at 286.137 um in the GDS. The stage now writes its swaps to
-``reports/eco_swaps.txt`` and applies them to the untouched input database in a session of its own
-(flow/scripts/eco_apply.tcl), so the routed wires are those the router wrote. That sign-off start was stopped.
+Under the update before the ECO the same tree read 350.6 ps and 75.1 ps (run whatif-1). The latest register is now
+a free one in the west-north quadrant (``u_fetch_scheduler/beat_data[0]``), which the clock-gate swaps cannot reach.
 
-The port path at ``beat[34]`` is read differently by the sign-off, which times one corner a session. Its
-``-reference_pin`` input delay then takes the fast corner's clock arrival, and the path had +7.0 ps before the swap
-in the sign-off's own fast-corner report (first sign-off start on route-1, stopped for this run). With three corners
-loaded in the ECO's session the reference arrival is taken from another corner, so the stage's figure for port paths
-is pessimistic. The sign-off figures on the result are in runs/signoff-1.rst.
+``signoff run signoff/compositor_eco.toml --only frozen,slack,electrical,clocks`` on this database (``-D`` pointing
+at the two build folders, 4 cores) passes ``frozen`` (6 of 6: ports, pins, pin order, outline, placement, logic),
+``slack`` (36 of 36, setup +10.7 ps, hold +6.0 ps) and ``clocks`` (16 of 16), and fails ``electrical``:
 
-Still open: the stage cannot mend a path that has no cell left to slow (a register driving the next register's
-scan input directly, or a path already at RVT). It reports those endpoints and does not fail.
+.. code-block:: text
+
+   FAIL  electrical   11 of 13 items passed, 532 s
+     fail slew/func/FF: 13 pins over; worst u_axi_read_port/u_return_fifo/g_entry[1].u_entry_gate/u_icg_clone_37/SE
+     0.3298 ns (at most 0.32)
+
+The driver swap took only 1.2 ps off that pin (331.0 ps under the update before). The net is the test enable of the
+return FIFO's gate clones, driven by one BUFx24 (``wire17220``), and 18 of its pins are over 310 ps at the fast corner
+under the update, so its slew is set by the wire and not by the driver. No flavour swap mends it. It needs the net split at its cause in the frozen flow (design review
+row 21), or buffering with a new route in the ECO, which this ECO does not do yet.
