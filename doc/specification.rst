@@ -435,7 +435,8 @@ with extracted parasitics, the latest sink arrives at 326.2 ps and the skew is 7
 limits. The pass of run signoff-3 grouped branches by count alone and splits without a span; one gate clone then hung
 on a branch buffer 37 um away and its four registers arrived at 356 ps (skew 100.7 ps), while every other register
 arrived by 303.9 ps, and split nets of up to 159 um left 0.34 ns of slew at three branch inputs. The span limits on
-branch and split groups came from that run (cts-2) and are not routed yet. Skew is at most 80 ps over all sinks, SRAM
+branch and split groups came from that run (cts-2). Routed in run signoff-4, the latest register arrives at
+343.3 ps and the skew is 73.4 ps at the slow corner, and the ``clk_noc`` port skew is at most 10.5 ps. Skew is at most 80 ps over all sinks, SRAM
 clock pins included. The SRAMs have only a typical view, with a 50 ps hold time and a 10% derate at every corner. We
 hang their clock pins on the register tree at a point about 40 ps ahead of their input registers, which spends half of
 the skew budget, so the flip-flops' own spread is held to 40 ps. The offset covers most of the derated 55 ps hold time
@@ -531,7 +532,7 @@ The power figure of the sign-off configuration (``power.macro_mw``) is the locke
 adds it to each SRAM's own Liberty power, which is about 3.2 mW on the workload, so the power and IR runs count about
 6.2 mW an SRAM, 74 mW for the twelve, where this specification assumes 3.0 mW, 36 mW for the twelve. Both figures
 therefore bound the specification's case from above, by about 38 mW of power. On the database of the pinned
-outline the drop is 1.86% on VDD and 1.34% on VSS (run signoff-3); with one feed point per bump the same grid read
+outline the drop is 1.97% on VDD and 1.60% on VSS (run signoff-4); with one feed point per bump the same grid read
 3.85% on route-1 (run signoff-1).
 
 Timing and threshold voltage

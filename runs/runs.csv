@@ -19,3 +19,9 @@ ci-5,2026-12-21,6d6eb18,55c96c7,global placement (CI),-,-,-,-,-,,,,54.1,79153,23
 cts-2 (global route),2026-12-21,6d6eb18,27157ea,global route with the tree's span limits,0.3 (after repair; -54.8 before),,,,-24.2 before repair (slow),0,,,,,,cts-2.rst
 route-3,2026-12-21,6d6eb18,27157ea,detailed route and hold ECO of cts-2's folder (4 and 14 threads),15.2 (flow's view),,,,+4.1 (fast; flow's view),0,0,,,,,route-3.rst
 ci-6,2026-12-21,6d6eb18,939cf78,global placement (CI),-,-,-,-,-,,,,54.1,79153,23.57,ci-6.rst
+cts-3,2026-12-21,6d6eb18,uncommitted (tap groups),clock tree stage only; dropped,-,-,-,-,-,,,,,,,cts-3.rst
+cts-4,2026-12-21,6d6eb18,uncommitted (SRAM pins from split-level points),clock tree stage only; stopped on the lead window,-,-,-,-,-,,,,,,,cts-4.rst
+whatif-1,2026-12-21,6d6eb18,91d8463,route-3's database timed with the update's extraction (STA only),-2.5 (update; +15.2 kit),-11.1,,,+3.4 (fast; update),,,,,,,whatif-1.rst
+ci-7,2026-12-21,6d6eb18,40adacb,global placement (CI),-,-,-,-,-,,,,54.1,79153,23.57,ci-7.rst
+signoff-4,2026-12-21,6d6eb18,a875a2f,make signoff from an empty build folder and its whole sign-off run (SIGNOFF PASS),15.2 (all clocks),0.0,,,+4.1 (fast),0,0,12784,57.07,89177,21.52,signoff-4.rst
+eco-1,2026-12-21,6d6eb18,df8a9f7,kit-update ECO on route-3's database (flavour swaps; 2 threads),+10.7 (update),0.0,,,+6.0 (fast; update),,,,57.07,89177,21.58,eco-1.rst
