@@ -77,7 +77,8 @@ Pin order
 The pins are placed at the floorplan and do not move after it. ``make handoff`` writes every pin with its edge,
 layer, direction and centre (``compositor_pins.txt`` and ``compositor_pins.csv``). The order below is read from the
 routed database of run route-1, from the south on the west and east edges and from the west on the north and south
-edges; the pin file written from signoff-3's database places these pins at the same coordinates.
+edges; the pin file written from signoff-3's database placed these pins at the same coordinates, and the outline and
+pins have not changed since.
 
 .. list-table::
    :header-rows: 1
@@ -119,7 +120,7 @@ What the block assumes
   feeds its M9 straps from the whole pad footprint, and its IR figure rests on this. The sign-off assumes VDD pad
   centres at x = 12.5 + 50i, y = 20.5 + 50j um from the die's lower left corner and VSS pads 25 um further in both
   directions (scripts/bump_sources.py); a chip whose bumps fall elsewhere over the block should rerun the IR check
-  with its own map. The drop was 1.86% on VDD and 1.34% on VSS (run signoff-3).
+  with its own map. The drop was 1.97% on VDD and 1.60% on VSS (run signoff-4), 3% being this level's share.
 - Each SRAM draws 3.0 mW, which is an estimate. The twelve make 36 mW of the 60 to 90 mW expected for the block.
   The sign-off counts each SRAM at its Liberty power on the workload (about 3.2 mW) plus the locked 3.0 mW, about
   6.2 mW an SRAM and 74 mW for the twelve, so the block's power and IR figures below lie above what the 3.0 mW
@@ -174,9 +175,11 @@ SRAM power assumption.
 Not yet done
 ------------
 
-- The views in the build's ``handoff`` folder were last written from the routed database of run signoff-3, which is
-  not signed off: its own clock-tree check misses (insertion 355.9 ps against 350, skew 100.7 ps against 80), the
-  ``clk_noc`` port skew is 99.2 ps against 62.5, and three clock branch inputs are at up to 0.349 ns against 0.32 ns.
-  Its power is 110.5 mW at the typical corner on the workload, and its IR drop 1.86% on VDD and 1.34% on VSS, both
-  with each SRAM at its Liberty power plus the 3.0 mW assumed here.
-- The kit update ECO has not been produced.
+- ``make handoff`` wrote the views from the signed-off frozen database of run signoff-4 in 8 minutes at 2 threads
+  (SIGNOFF PASS, own clock-tree check 343.3 ps and 73.4 ps, power 112.1 mW at the typical corner on the workload, IR
+  drop 1.97% on VDD and 1.60% on VSS, with each SRAM at its Liberty power plus the 3.0 mW assumed here). The ECO
+  database's views are not written yet.
+- The kit-update ECO database (run eco-2) keeps the ports, pins, pin order, outline, placement and logic exactly as
+  frozen and has no barred cell, but it is not signed off: 13 test-enable pins of the return FIFO's gate clones are at
+  up to 0.330 ns of slew at the fast corner against 0.32 ns. Under the update its ``clk_core`` latency at the slow
+  corner is 288.8 ps on average at the registers (283.6 ps frozen), and its hold margin at the fast corner 6.0 ps.

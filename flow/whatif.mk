@@ -19,7 +19,7 @@ kit-whatif: whatif-kit whatif-update
 	  --barred $(WHATIF_DIR)/barred.rpt > $(WHATIF_DIR)/whatif.rpt
 	cat $(WHATIF_DIR)/whatif.rpt
 
-whatif-kit whatif-update: whatif-%: kit-update $(FLOW_TYP_SRAM_LIB)
+whatif-kit whatif-update: whatif-%: kit-update $(FLOW_TYP_SRAM_LIB) $(FLOW_FAST_SRAM_LIB)
 	mkdir -p $(WHATIF_DIR)
 	rm -f $(WHATIF_DIR)/$*.spef $(WHATIF_DIR)/$*_*.txt $(WHATIF_DIR)/$*_clock_tree.*
 	for session in func:slow func:typical func:fast shift:slow shift:typical shift:fast; do \
