@@ -6,17 +6,18 @@ CONFIG := signoff/compositor.toml
 ECO_CONFIG := signoff/compositor_eco.toml
 NUM_CORES ?= 8
 
-.PHONY: all test model-test bench coverage mutants early check-floorplan check-floorplan-selftest signoff signoff-run \
+.PHONY: report-excerpts all test model-test bench coverage mutants early check-floorplan check-floorplan-selftest signoff signoff-run \
   signoff-own-checks signoff-eco-run clean
 
 all: test
 
 include flow/flow.mk
 include checks/checks.mk
-include flow/handoff.mk
 include flow/kitupdate.mk
 include flow/whatif.mk
 include flow/eco.mk
+# The hand-off reads the ECO build folder named in eco.mk.
+include flow/handoff.mk
 
 # CI ENTRY
 # CI runs these side by side. The three sign-off runs take 7 of the 15 cores and the flow takes 8 threads.
@@ -46,10 +47,14 @@ vt-share: place
 # Rebuilds every stage whose inputs changed, through the GDS, then runs the whole sign-off with --record and the own
 # checks on the routed design. With -k every check runs even when an earlier one fails, and the target then fails.
 # The block is one flat level, so there is no flat timing across a hierarchy to check.
+# The frozen database's sign-off and own checks run beside the kit-update ECO, which starts from the same routed
+# database and has its own build folder. The ECO's sign-off follows the ECO, and the hand-off views of both databases
+# take the next free slot. -j 3 keeps three lines side by side and no more, and the ECO's sessions keep their pinned
+# thread count, so their results do not depend on the load.
 SIGNOFF_JOBS ?= 12
 
 signoff: finish
-	$(MAKE) -k signoff-run signoff-own-checks signoff-eco-run kit-eco-checks
+	$(MAKE) -k -j 3 signoff-run signoff-own-checks signoff-eco-run kit-eco-checks handoff
 
 signoff-run:
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --record
@@ -58,12 +63,22 @@ signoff-run:
 signoff-eco-run: kit-eco-finish
 	signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) --record
 
+# RUN RECORD EXCERPTS
+# Worst paths by mode and corner and the IR summaries of both sign-off runs, for runs/: make report-excerpts RUN=name
+report-excerpts:
+	test -n "$(RUN)"
+	mkdir -p runs/excerpts
+	python3 scripts/report_excerpts.py build/signoff/compositor --run $(RUN) --commit $$(git rev-parse --short HEAD) \
+	  --output runs/excerpts/$(RUN)_frozen.txt
+	python3 scripts/report_excerpts.py build/signoff/compositor_eco --run $(RUN) --commit $$(git rev-parse --short HEAD) \
+	  --output runs/excerpts/$(RUN)_eco.txt
+
 # Every own check runs even when one before it misses; the target then fails.
 signoff-own-checks:
 	status=0; \
-	$(MAKE) -k clock-tree-check clock-tree-check-selftest scan-shift scan-shift-selftest four-state check-floorplan \
+	$(MAKE) -j1 -k clock-tree-check clock-tree-check-selftest scan-shift scan-shift-selftest four-state check-floorplan \
 	  || status=1; \
-	$(MAKE) vt-share VT_SHARE_DB=$(FLOW_BUILD)/6_final.odb -o place || status=1; \
+	$(MAKE) -j1 vt-share VT_SHARE_DB=$(FLOW_BUILD)/6_final.odb -o place || status=1; \
 	exit $$status
 
 clean:

@@ -90,13 +90,14 @@ CLOCK_TREE_MAX_SKEW_PS = 80
 CLOCK_TREE_DB ?= $(FLOW_BUILD)/6_final.odb
 CLOCK_TREE_SPEF ?= $(FLOW_BUILD)/6_final.spef
 CLOCK_TREE_ARRIVALS = $(FLOW_BUILD)/reports/clock_tree_arrivals.txt
+CLOCK_TREE_LOG_STEM ?= clock_tree_check
 CLOCK_TREE_JUDGE = $(FLOW_PYTHON) $(FLOW_ROOT)/scripts/clock_tree_check.py
 
 clock-tree-arrivals:
 	rm -f $(CLOCK_TREE_ARRIVALS)
 	$(FLOW_BACKEND_ORFS) run FLOW_CHECK_DB=$(CLOCK_TREE_DB) CLOCK_CHECK_SPEF=$(CLOCK_TREE_SPEF) \
 	  CLOCK_CHECK_ARRIVALS=$(CLOCK_TREE_ARRIVALS) RUN_SCRIPT=$(FLOW_ROOT)/scripts/clock_tree_check.tcl \
-	  RUN_LOG_NAME_STEM=clock_tree_check > /dev/null
+	  RUN_LOG_NAME_STEM=$(CLOCK_TREE_LOG_STEM) > /dev/null
 
 clock-tree-check: clock-tree-arrivals
 	$(CLOCK_TREE_JUDGE) --arrivals $(CLOCK_TREE_ARRIVALS) --max-insertion-ps $(CLOCK_TREE_MAX_INSERTION_PS) \

@@ -104,11 +104,12 @@ kit-eco-finish: kit-eco
 
 kit-eco-checks: kit-eco-finish
 	status=0; \
-	$(MAKE) --no-print-directory barred-count BARRED_DB=$(ECO_BUILD)/6_final.odb \
+	$(MAKE) -j1 --no-print-directory barred-count BARRED_DB=$(ECO_BUILD)/6_final.odb \
 	  BARRED_LISTING=$(ECO_BUILD)/reports/barred_listing.txt || status=1; \
-	$(MAKE) --no-print-directory barred-count-selftest BARRED_DB=$(ECO_BUILD)/6_final.odb || status=1; \
-	$(MAKE) --no-print-directory clock-tree-arrivals CLOCK_TREE_DB=$(ECO_BUILD)/6_final.odb \
-	  CLOCK_TREE_SPEF=$(ECO_BUILD)/6_final.spef CLOCK_TREE_ARRIVALS=$(ECO_BUILD)/reports/clock_tree_arrivals.txt && \
+	$(MAKE) -j1 --no-print-directory barred-count-selftest BARRED_DB=$(ECO_BUILD)/6_final.odb || status=1; \
+	$(MAKE) -j1 --no-print-directory clock-tree-arrivals CLOCK_TREE_DB=$(ECO_BUILD)/6_final.odb \
+	  CLOCK_TREE_SPEF=$(ECO_BUILD)/6_final.spef CLOCK_TREE_ARRIVALS=$(ECO_BUILD)/reports/clock_tree_arrivals.txt \
+	  CLOCK_TREE_LOG_STEM=clock_tree_check_eco && \
 	$(CLOCK_TREE_JUDGE) --arrivals $(ECO_BUILD)/reports/clock_tree_arrivals.txt \
 	  --max-insertion-ps $(CLOCK_TREE_MAX_INSERTION_PS) --max-skew-ps $(CLOCK_TREE_MAX_SKEW_PS) \
 	  --report $(ECO_BUILD)/reports/clock_tree.rpt --pending $(PENDING_FILE) --pending-key eco-clock-tree || status=1; \

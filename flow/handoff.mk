@@ -1,25 +1,43 @@
 # HAND-OFF VIEWS
-# The views for chip integration are written from the final routed database. They are outputs, not stages, so a
-# plain dependency on the database redoes them. A view that is missing or empty fails the target.
-HANDOFF_DIR = $(FLOW_BUILD)/handoff
-HANDOFF_DB = $(FLOW_BUILD)/6_final.odb
+# The views for chip integration are written from each final routed database, the frozen one into
+# build/compositor/handoff and the ECO's into build/eco/handoff, where the session extracts with the kit update's
+# rules. They are outputs, not stages, so a plain dependency on the database redoes them. A view that is missing or
+# empty fails the target.
+HANDOFF_OF ?= frozen
+ifeq ($(HANDOFF_OF),eco)
+HANDOFF_BUILD = $(ECO_BUILD)
+HANDOFF_ORFS = $(ECO_ORFS)
+else
+HANDOFF_BUILD = $(FLOW_BUILD)
+HANDOFF_ORFS = $(FLOW_BACKEND_ORFS)
+endif
+HANDOFF_DIR = $(HANDOFF_BUILD)/handoff
+HANDOFF_DB = $(HANDOFF_BUILD)/6_final.odb
 HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/compositor,.lef .v _power.v .spef .sdc _pins.txt _pins.csv)
 HANDOFF_CORNERS = slow typical fast
 HANDOFF_LIBS = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/compositor_$(corner).lib)
-HANDOFF_TIMING_SDC = $(FLOW_BUILD)/objects/handoff_timing.sdc
-HANDOFF_RUN = $(FLOW_BACKEND_ORFS) run HANDOFF_DB=$(HANDOFF_DB) HANDOFF_DIR=$(HANDOFF_DIR)
+HANDOFF_TIMING_SDC = $(HANDOFF_BUILD)/objects/handoff_timing.sdc
+HANDOFF_RUN = $(HANDOFF_ORFS) run HANDOFF_DB=$(HANDOFF_DB) HANDOFF_DIR=$(HANDOFF_DIR)
 
 # The SRAM has one typical view, which serves every corner.
 HANDOFF_LIB_FILES_slow = $$(WC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)
 HANDOFF_LIB_FILES_typical = $$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)
 HANDOFF_LIB_FILES_fast = $$(BC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)
 
-.PHONY: handoff
+.PHONY: handoff handoff-frozen handoff-eco handoff-views
 
-handoff: $(HANDOFF_DIR)/compositor.gds $(HANDOFF_VIEWS) $(HANDOFF_LIBS)
+handoff: handoff-frozen handoff-eco
+
+handoff-frozen: finish
+	$(MAKE) --no-print-directory handoff-views HANDOFF_OF=frozen
+
+handoff-eco: kit-eco-finish
+	$(MAKE) --no-print-directory handoff-views HANDOFF_OF=eco
+
+handoff-views: $(HANDOFF_DIR)/compositor.gds $(HANDOFF_VIEWS) $(HANDOFF_LIBS)
 	@ls -l $^
 
-$(HANDOFF_DIR)/compositor.gds: $(FLOW_BUILD)/6_final.gds $(HANDOFF_DB)
+$(HANDOFF_DIR)/compositor.gds: $(HANDOFF_BUILD)/6_final.gds $(HANDOFF_DB)
 	mkdir -p $(@D)
 	cp $< $@
 	test -s $@
@@ -44,8 +62,9 @@ $(HANDOFF_TIMING_SDC): $(HANDOFF_DIR)/compositor.sdc
 # corner's clock-to-output, which hides hold misses at the top.
 $(HANDOFF_DIR)/compositor_%.lib: $(HANDOFF_DIR)/compositor.spef $(HANDOFF_TIMING_SDC) \
   $(FLOW_DIR)/scripts/handoff_timing.tcl
-	rm -f $@
+	rm -f $@ $(HANDOFF_DIR)/compositor_$*_latency.txt
 	$(HANDOFF_RUN) RUN_SCRIPT=$(FLOW_DIR)/scripts/handoff_timing.tcl RUN_LOG_NAME_STEM=handoff_timing_$* \
 	  HANDOFF_CORNER=$* HANDOFF_LIB_FILES='$(HANDOFF_LIB_FILES_$*)' HANDOFF_SPEF=$(HANDOFF_DIR)/compositor.spef \
 	  HANDOFF_TIMING_SDC=$(HANDOFF_TIMING_SDC) > /dev/null
 	test -s $@
+	test -s $(HANDOFF_DIR)/compositor_$*_latency.txt
