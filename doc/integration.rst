@@ -68,8 +68,34 @@ Pin sides
    * - south
      - ``scan_en``, ``scan_in``, ``scan_out``
 
-An instance placed mirrored about the vertical axis swaps the west and east sides, which puts the clock entry at the
-southeast corner.
+Mirrored instances
+------------------
+
+The block may be placed mirrored, so that the two instances face each other. Every cell inside it allows it: the
+kit's standard-cell LEFs (212 cells in each of the R, L and SL libraries) declare ``SYMMETRY X Y`` for every cell,
+and ``fakeram_256x128`` declares ``SYMMETRY X Y R90`` (read from the installed kit's LEF files). The block's
+abstract (``compositor.lef``, written by OpenROAD's ``write_abstract_lef``) carries no ``SYMMETRY`` statement, so a
+placer that reads it strictly offers only the unmirrored orientation, and the chip's floorplan names the mirrored
+orientation itself. What a mirror does to the pin sides, with the die 327.456 um wide and 166.320 um high:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - orientation
+     - pin sides
+   * - ``MY`` (about the vertical axis)
+     - west and east swap: ``clk_core`` and ``rst_core_n`` enter at the southeast corner, the command port lies on
+       the east edge and the pixel port on the west edge. North and south pins keep their edge, with x becoming
+       327.456 um - x, so their west-to-east order is reversed. Layers are unchanged.
+   * - ``MX`` (about the horizontal axis)
+     - north and south swap: the AXI port faces south and the scan pins north, and y becomes 166.320 um - y on the
+       west and east edges, so the clock entry is at the northwest corner.
+   * - ``R180``
+     - both of the above.
+
+No chip-level trial with a mirrored instance has been run here, so its routing to the pins and its flat timing are
+not checked by this project.
 
 Pin order
 ---------

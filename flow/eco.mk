@@ -33,10 +33,16 @@ KIT_ECO_HOLD_MARGIN_PS = 5
 # drivers of pins over this slew are made faster (limit 320 ps).
 KIT_ECO_CLOCK_LATEST_PS = 335
 KIT_ECO_SLEW_TARGET_PS = 310
+# A net whose pins stay over that slew after the barred cells are replaced is split: its far sinks move to a new
+# buffer of this kind, on the place of filler cells, and the block is routed again in detail from its guides
+# (scripts/eco_split.tcl). A flavour swap of the driver took off only 1.2 ps (run eco-2).
+KIT_ECO_SPLIT_BUFFER = BUFx6f_ASAP7_75t_L
+KIT_ECO_DROUTE_END_ITER = 64
 
 KIT_ECO_INPUTS = --files $(ECO_FROZEN_BUILD)/5_route.odb $(ECO_FROZEN_BUILD)/5_route.sdc \
   $(KIT_UPDATE_OUTPUTS) $(FLOW_DIR)/constraints/compositor.sdc $(FLOW_DIR)/eco.mk $(FLOW_DIR)/scripts/eco_setup.tcl \
   $(FLOW_DIR)/scripts/eco_hold.tcl $(FLOW_DIR)/scripts/eco_apply.tcl $(FLOW_DIR)/scripts/eco_barred.tcl \
+  $(FLOW_DIR)/scripts/eco_split.tcl $(FLOW_DIR)/scripts/route_layers.tcl \
   --sections FINISHING
 
 .PHONY: kit-eco kit-eco-finish
@@ -55,17 +61,23 @@ kit-eco: kit-update
 	  $(ECO_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/scripts/eco_barred.tcl RUN_LOG_NAME_STEM=7_1_eco_barred \
 	    ECO_INPUT_DB=$(ECO_FROZEN_BUILD)/5_route.odb ECO_OUTPUT_DB=$(ECO_BUILD)/eco_start.odb \
 	    BARRED_CELLS=$(KIT_UPDATE_DIR)/barred_cells.txt ECO_REPORT=$(ECO_REPORTS)_barred.rpt && \
+	  $(ECO_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/scripts/eco_split.tcl RUN_LOG_NAME_STEM=7_1_eco_split \
+	    ECO_INPUT_DB=$(ECO_BUILD)/eco_start.odb ECO_OUTPUT_DB=$(ECO_BUILD)/eco_split.odb \
+	    ECO_SDC=$(FLOW_DIR)/constraints/compositor.sdc ECO_SPEF=$(ECO_BUILD)/eco_split.spef \
+	    ECO_SLEW_TARGET_PS=$(KIT_ECO_SLEW_TARGET_PS) ECO_SPLIT_BUFFER=$(KIT_ECO_SPLIT_BUFFER) \
+	    ECO_DROUTE_END_ITER=$(KIT_ECO_DROUTE_END_ITER) ECO_DRC_REPORT=$(ECO_REPORTS)_split_drc.rpt \
+	    ECO_ANTENNA_REPORT=$(ECO_REPORTS)_split_antenna.rpt ECO_REPORT=$(ECO_REPORTS)_split.rpt && \
 	  $(ECO_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/scripts/eco_setup.tcl RUN_LOG_NAME_STEM=7_2_eco_clock ECO_STEP=clock \
-	    ECO_INPUT_DB=$(ECO_BUILD)/eco_start.odb ECO_SDC=$(FLOW_DIR)/constraints/compositor.sdc \
+	    ECO_INPUT_DB=$(ECO_BUILD)/eco_split.odb ECO_SDC=$(FLOW_DIR)/constraints/compositor.sdc \
 	    ECO_SPEF=$(ECO_BUILD)/eco_update.spef ECO_CLOCK_LATEST_PS=$(KIT_ECO_CLOCK_LATEST_PS) \
 	    ECO_SWAPS=$(ECO_REPORTS)_clock_swaps.txt ECO_REPORT=$(ECO_REPORTS)_clock.rpt && \
 	  $(ECO_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/scripts/eco_setup.tcl RUN_LOG_NAME_STEM=7_3_eco_slew ECO_STEP=slew \
-	    ECO_INPUT_DB=$(ECO_BUILD)/eco_start.odb ECO_SDC=$(FLOW_DIR)/constraints/compositor.sdc \
+	    ECO_INPUT_DB=$(ECO_BUILD)/eco_split.odb ECO_SDC=$(FLOW_DIR)/constraints/compositor.sdc \
 	    ECO_SPEF=$(ECO_BUILD)/eco_update.spef ECO_SLEW_TARGET_PS=$(KIT_ECO_SLEW_TARGET_PS) \
 	    ECO_SWAPS=$(ECO_REPORTS)_slew_swaps.txt ECO_REPORT=$(ECO_REPORTS)_slew.rpt && \
 	  cat $(ECO_REPORTS)_clock_swaps.txt $(ECO_REPORTS)_slew_swaps.txt > $(ECO_REPORTS)_first_swaps.txt && \
 	  $(ECO_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/scripts/eco_apply.tcl RUN_LOG_NAME_STEM=7_3_eco_first_apply \
-	    ECO_INPUT_DB=$(ECO_BUILD)/eco_start.odb ECO_OUTPUT_DB=$(ECO_BUILD)/eco_clock.odb \
+	    ECO_INPUT_DB=$(ECO_BUILD)/eco_split.odb ECO_OUTPUT_DB=$(ECO_BUILD)/eco_clock.odb \
 	    ECO_SWAPS=$(ECO_REPORTS)_first_swaps.txt && \
 	  $(ECO_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/scripts/eco_setup.tcl RUN_LOG_NAME_STEM=7_4_eco_setup ECO_STEP=setup \
 	    ECO_INPUT_DB=$(ECO_BUILD)/eco_clock.odb ECO_SDC=$(FLOW_DIR)/constraints/compositor.sdc \

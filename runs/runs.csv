@@ -28,3 +28,4 @@ eco-1,2026-12-21,6d6eb18,df8a9f7,kit-update ECO on route-3's database (flavour s
 whatif-2,2026-12-21,6d6eb18,4ff18f0,signoff-4's database timed with the update's extraction (STA only),-2.5 (update; +15.2 kit),-11.1,,,+3.4 (fast; update),,,,,,,whatif-2.rst
 eco-2,2026-12-21,6d6eb18,df8a9f7,kit-update ECO on signoff-4's database and its sign-off run (SIGNOFF OPEN: electrical),+10.7 (update),0.0,,,+6.0 (fast; update),,0,12784,57.07,89177,21.58,eco-2.rst
 ci-8,2026-12-21,6d6eb18,fc4caab,global placement (CI; idle machine),-,-,-,-,-,,,,54.1,79153,23.57,ci-8.rst
+ci-9,2026-12-22,6d6eb18,3aaa4e3,global placement (CI; beside a flow run),-,-,-,-,-,,,,54.1,79153,23.57,ci-9.rst
