@@ -33,6 +33,10 @@ KIT_ECO_HOLD_MARGIN_PS = 5
 # drivers of pins over this slew are made faster (limit 320 ps).
 KIT_ECO_CLOCK_LATEST_PS = 335
 KIT_ECO_SLEW_TARGET_PS = 310
+# The router's new wiring can end a path with a short segment of zero extension, which the GDS merge (KLayout's DEF
+# reader) joins into its neighbour, losing a few nanometres of metal (run eco-3). scripts/wire_ends.py removes the
+# point between the two segments where that leaves the metal as it is, and the finishing step stops if the merge
+# still joins a path.
 # A net whose pins stay over that slew after the barred cells are replaced is split: its far sinks move to a new
 # buffer of this kind, on the place of filler cells, and the block is routed again in detail from its guides
 # (scripts/eco_split.tcl). A flavour swap of the driver took off only 1.2 ps (run eco-2).
@@ -42,7 +46,7 @@ KIT_ECO_DROUTE_END_ITER = 64
 KIT_ECO_INPUTS = --files $(ECO_FROZEN_BUILD)/5_route.odb $(ECO_FROZEN_BUILD)/5_route.sdc \
   $(KIT_UPDATE_OUTPUTS) $(FLOW_DIR)/constraints/compositor.sdc $(FLOW_DIR)/eco.mk $(FLOW_DIR)/scripts/eco_setup.tcl \
   $(FLOW_DIR)/scripts/eco_hold.tcl $(FLOW_DIR)/scripts/eco_apply.tcl $(FLOW_DIR)/scripts/eco_barred.tcl \
-  $(FLOW_DIR)/scripts/eco_split.tcl $(FLOW_DIR)/scripts/route_layers.tcl \
+  $(FLOW_DIR)/scripts/eco_split.tcl $(FLOW_DIR)/scripts/route_layers.tcl $(FLOW_DIR)/scripts/wire_ends.py \
   --sections FINISHING
 
 .PHONY: kit-eco kit-eco-finish
@@ -90,8 +94,10 @@ kit-eco: kit-update
 	  $(ECO_HOLD_RUN) RUN_LOG_NAME_STEM=7_7_eco_slow ECO_CORNER=slow ECO_SWAPS_IN=$(ECO_REPORTS)_typical_swaps.txt \
 	    ECO_SWAPS=$(ECO_REPORTS)_swaps.txt ECO_REPORT=$(ECO_REPORTS)_slow.rpt && \
 	  $(ECO_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/scripts/eco_apply.tcl RUN_LOG_NAME_STEM=7_8_eco_apply \
-	    ECO_INPUT_DB=$(ECO_BUILD)/eco_clock.odb ECO_OUTPUT_DB=$(ECO_BUILD)/5_route.odb \
+	    ECO_INPUT_DB=$(ECO_BUILD)/eco_clock.odb ECO_OUTPUT_DB=$(ECO_BUILD)/eco_applied.odb \
 	    ECO_SWAPS=$(ECO_REPORTS)_swaps.txt && \
+	  $(CHECKS_OPENROAD_PYTHON) $(FLOW_DIR)/scripts/wire_ends.py $(ECO_BUILD)/eco_applied.odb $(ECO_BUILD)/5_route.odb \
+	    $(ECO_REPORTS)_wire_ends.rpt > $(ECO_BUILD)/logs/7_9_eco_wire_ends.log 2>&1 && \
 	  $(ECO_STAMP) write kit_eco; \
 	fi
 
@@ -104,6 +110,10 @@ kit-eco-finish: kit-eco
 	  echo "kit_eco_finish: inputs unchanged, keeping $(ECO_BUILD)/6_final.odb"; \
 	elif [ $$status -eq 1 ]; then \
 	  $(ECO_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds && \
+	  if grep -q "Joining path" $(ECO_BUILD)/logs/6_1_merge.log; then \
+	    echo "kit_eco_finish: the GDS merge joined paths, so the GDS differs from the database:"; \
+	    grep "Joining path" $(ECO_BUILD)/logs/6_1_merge.log; exit 1; \
+	  fi && \
 	  $(ECO_STAMP) write kit_eco_finish; \
 	else \
 	  exit $$status; \
