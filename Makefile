@@ -47,14 +47,20 @@ vt-share: place
 # Rebuilds every stage whose inputs changed, through the GDS, then runs the whole sign-off with --record and the own
 # checks on the routed design. With -k every check runs even when an earlier one fails, and the target then fails.
 # The block is one flat level, so there is no flat timing across a hierarchy to check.
-# The frozen database's sign-off and own checks run beside the kit-update ECO, which starts from the same routed
-# database and has its own build folder. The ECO's sign-off follows the ECO, and the hand-off views of both databases
-# take the next free slot. -j 3 keeps three lines side by side and no more, and the ECO's sessions keep their pinned
-# thread count, so their results do not depend on the load.
-SIGNOFF_JOBS ?= 12
+# Two lines side by side and no more: the frozen database's sign-off beside the kit-update ECO, which starts from
+# the same routed database in a build folder of its own; then the ECO's sign-off beside the own checks of both
+# databases; then the hand-off views of both. The release run of 3aaa4e3 ran both sign-offs at 12 cores each beside
+# the ECO on 15 cores, and its ECO sign-off failed the rtl item there, which passed on the same database run alone
+# (runs release-1 and rel1-eco-rtl). The ECO's sessions keep their pinned thread count, so their results do not
+# depend on the load.
+SIGNOFF_JOBS ?= 7
 
 signoff: finish
-	$(MAKE) -k -j 3 signoff-run signoff-own-checks signoff-eco-run kit-eco-checks handoff
+	status=0; \
+	$(MAKE) -k -j 2 signoff-run kit-eco-finish || status=1; \
+	$(MAKE) -k -j 2 signoff-eco-run signoff-own-checks kit-eco-checks || status=1; \
+	$(MAKE) -k handoff || status=1; \
+	exit $$status
 
 signoff-run:
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --record

@@ -175,11 +175,14 @@ as in the specification.
      - The cloned gates share their enable nets: one AND4x1 drives 36 to 39 gates of a return-FIFO entry with
        118 fF against 46 fF, and 806 enable and 995 test-enable pins exceed the 320 ps slew limit at the tree stage.
      - serious
-     - Holds on the frozen design: sign-off's electrical and slack items pass (signoff-4), the worst pin being a
-       return-FIFO clone's SE pin at 316 ps at the fast corner. Under the kit update 13 such SE pins reach 330 ps,
-       which a faster driver does not mend (run eco-1). Open: split the test-enable net of the clone groups at its
-       cause.
-     - sign-off electrical and slack (gating) items; ECO sign-off electrical
+     - Holds on the frozen design: sign-off's electrical and slack items pass (signoff-4, release-1), the worst pin
+       being a return-FIFO clone's SE pin at 316 ps at the fast corner. Under the kit update 13 such SE pins reach
+       330 ps, which a faster driver does not mend (runs eco-1, eco-2). Splitting the net in the ECO (its 19 far sinks
+       to a new BUFx6f) mends it: no pin over 310 ps at the fast corner (eco-3), and the sign-off's electrical item
+       passes (eco-4); but the block's new detailed route then breaks the technology's rules in 38,092 places
+       (eco-4), so the split is off and the miss stays open in signoff/pending. The frozen design keeps the shared
+       net.
+     - sign-off electrical and slack (gating) items; ECO sign-off electrical (eco-4)
    * - 22
      - Chains stitched by location cross branches whose arrivals differ by up to 37 ps at the fast corner, so hold
        repair put 5,050 HB cells on the tree-stage database, 3,715 of them only on scan inputs, and a 35 ps margin at

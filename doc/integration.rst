@@ -128,6 +128,50 @@ pins have not changed since.
      - on M5: ``scan_in[n]`` and ``scan_out[n]`` in pairs every 20.2 um, from ``scan_in[0]`` (x = 11.772 um) to
        ``scan_out[15]`` (315.660), with ``scan_en`` (163.740) between the pairs of chains 7 and 8
 
+Clock latency at the registers
+------------------------------
+
+For balancing the chip's clock spine: the delay from each clock port to the clock pins of the block's registers,
+read on the routed database with its extracted parasitics, each corner in a session of its own and without a
+driving cell on the port (``compositor_<corner>_latency.txt`` in the hand-off). Both databases' figures are from run
+release-1, the ECO database's with the kit update's extraction; its clk_noc latency is 166.3 / 195.7 / 215.1 ps at
+the slow corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - corner
+     - clk_core, frozen (10,428 sinks)
+     - clk_core, ECO
+     - clk_noc, frozen (2,424 sinks)
+   * - slow (SS)
+     - 259.3 / 294.2 / 332.7 ps
+     - 264.8 / 299.6 / 334.8 ps
+     - 162.6 / 192.0 / 211.8 ps
+   * - typical (TT)
+     - 209.3 / 235.0 / 273.9 ps
+     - 213.1 / 239.4 / 277.0 ps
+     - 131.4 / 152.5 / 168.5 ps
+   * - fast (FF)
+     - 182.8 / 204.0 / 244.3 ps
+     - 186.0 / 207.8 / 248.2 ps
+     - 115.7 / 132.1 / 146.3 ps
+
+Each figure is minimum / mean / maximum. The port budgets count from the mean (Clocks section of
+doc/specification.rst), so the chip's clock should reach ``clk_core`` early by the mean at its corner. The Liberty
+views carry the same latency in their arcs.
+
+Hold margin for flat timing
+---------------------------
+
+Hold inside the block is repaired to 10 ps of margin in the flow and 4 ps by the hold ECO on the routed database (5 ps
+in the kit-update ECO). The sign-off's worst hold slack is +4.1 ps at the fast corner on the frozen database
+(release-1) and +6.0 ps on the ECO database (release-1). The sign-off command's notes on closing report hold inside an
+ASAP7 block 4 to 6 ps worse in flat chip timing than alone, so the frozen database leaves the lower end of that and
+the ECO database about its middle: the chip should time the block flat (both netlists, a SPEF per instance) before
+tape-out and not rely on the timing views alone for hold. No flat chip-level run has been made here.
+
 What the block assumes
 ----------------------
 
@@ -142,22 +186,26 @@ What the block assumes
 - Port budgets count from the mean clock arrival at the block's registers, and their figures are in the Clocks
   section of doc/specification.rst. The timing views carry the block's clock insertion delay, so the chip times its
   side of each port against that arrival.
-- The chip's bump pads are 16 um square and lie every 50 um for each rail in both directions, over the block. The block
-  feeds its M9 straps from the whole pad footprint, and its IR figure rests on this. The sign-off assumes VDD pad
-  centres at x = 12.5 + 50i, y = 20.5 + 50j um from the die's lower left corner and VSS pads 25 um further in both
+- The chip's bump pads are 16 um square and lie every 50 um for each rail in both directions, over the block. The
+  block feeds its M9 straps from the whole pad footprint, and its IR figure rests on this. The sign-off assumes VDD
+  pad centres at x = 12.5 + 50i, y = 20.5 + 50j um from the die's lower left corner and VSS pads 25 um further in both
   directions (scripts/bump_sources.py); a chip whose bumps fall elsewhere over the block should rerun the IR check
-  with its own map. The drop was 1.97% on VDD and 1.60% on VSS (run signoff-4), 3% being this level's share.
+  with its own map. The drop was 1.97% on VDD and 1.60% on VSS (run release-1; 1.98% and 1.61% on the ECO database),
+  3% being this level's share.
 - Each SRAM draws 3.0 mW, which is an estimate. The twelve make 36 mW of the 60 to 90 mW expected for the block.
   The sign-off counts each SRAM at its Liberty power on the workload (about 3.2 mW) plus the locked 3.0 mW, about
   6.2 mW an SRAM and 74 mW for the twelve, so the block's power and IR figures below lie above what the 3.0 mW
   assumption gives, by about 38 mW.
-- The static drop limit of 3% on each rail is this level's share. The chip adds its own drop on top.
+- The static drop limit of 3% on each rail is this level's share. The block uses 1.97% of it on VDD and 1.60% on
+  VSS, so 1.03 and 1.40 points of that share are left unused; the chip's grid and package drop come on top of the
+  3%, within the chip's own budget.
 
 Hand-off views
 --------------
 
-``make handoff`` writes the views from the final routed database (``6_final.odb``) into the ``handoff`` folder of
-the build, and writes them again whenever the database changes. The target fails if any view is missing or empty.
+``make handoff`` writes the views of each final routed database (``6_final.odb``), the frozen one into
+``build/compositor/handoff`` and the kit-update ECO's into ``build/eco/handoff``, and writes them again whenever the
+database changes. The target fails if any view is missing or empty.
 
 .. list-table::
    :header-rows: 1
@@ -173,13 +221,16 @@ the build, and writes them again whenever the database changes. The target fails
    * - ``compositor.v``, ``compositor_power.v``
      - final netlist without and with supply pins, filler and tap cells left out
    * - ``compositor.spef``
-     - parasitics extracted by OpenRCX with the platform's rules
+     - parasitics extracted by OpenRCX, with the platform's rules for the frozen database and the update's rules for
+       the ECO database
    * - ``compositor.sdc``
      - functional-mode constraints (``scan_en`` held low), written out flat from the committed SDC
    * - ``compositor_slow.lib``, ``compositor_typical.lib``, ``compositor_fast.lib``
      - timing models at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C)
    * - ``compositor_pins.txt``, ``compositor_pins.csv``
      - the pin order above, pin by pin
+   * - ``compositor_slow_latency.txt``, ``compositor_typical_latency.txt``, ``compositor_fast_latency.txt``
+     - the clock latency at the registers above, written in the session of each timing model
 
 Notes on the timing models:
 
@@ -189,7 +240,7 @@ Notes on the timing models:
   port's driving cell into every arc. Port delays, loads and derates are left out of the arcs as well, so the chip
   applies its own.
 - The SRAM has only a typical view, which serves all three corners, so arcs through the SRAMs are estimates. The
-  platform has one extraction corner, so all three use the same SPEF.
+  platform has one set of extraction rules (the update one more), so the three corners of a database share its SPEF.
 - ``VDD`` and ``VSS`` appear in them as inputs without arcs.
 
 In the SDC, each port delay refers to the clock pin of the register nearest the mean clock arrival
@@ -201,11 +252,10 @@ SRAM power assumption.
 Not yet done
 ------------
 
-- ``make handoff`` wrote the views from the signed-off frozen database of run signoff-4 in 8 minutes at 2 threads
-  (SIGNOFF PASS, own clock-tree check 343.3 ps and 73.4 ps, power 112.1 mW at the typical corner on the workload, IR
-  drop 1.97% on VDD and 1.60% on VSS, with each SRAM at its Liberty power plus the 3.0 mW assumed here). The ECO
-  database's views are not written yet.
-- The kit-update ECO database (run eco-2) keeps the ports, pins, pin order, outline, placement and logic exactly as
-  frozen and has no barred cell, but it is not signed off: 13 test-enable pins of the return FIFO's gate clones are at
-  up to 0.330 ns of slew at the fast corner against 0.32 ns. Under the update its ``clk_core`` latency at the slow
-  corner is 288.8 ps on average at the registers (283.6 ps frozen), and its hold margin at the fast corner 6.0 ps.
+- The frozen database is signed off (release-1) and its views are written. The ECO database is not signed off: 13
+  test-enable pins of the return FIFO's gate clones are at up to 0.330 ns of slew at the fast corner against
+  0.32 ns under the kit update, which stands on the pending list after three attempts (README, Status). Its views
+  are written from the flavour-swapped database of release-1, whose ports, pins, pin order, outline, placement and
+  logic are those of the frozen database.
+- Release 1.0 is not yet made, so neither set of views is a release.
+- No chip-level trial (flat timing of two instances, a mirrored instance, the real bump map) has been run here.

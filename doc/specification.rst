@@ -573,19 +573,36 @@ the kit's.
 The frozen design's RTL and scripts stay as they are, so make still rebuilds its database. The ECO (``make kit-eco``,
 flow/eco.mk) starts from a copy of the frozen routed database before fill, in a build folder of its own, and changes
 nothing but threshold-voltage flavours. In this kit a cell's three flavours share their layout, so no cell moves, no
-wire changes, and the outline, pins and macros stay exactly as frozen. Every session times with the update's
-extraction, one corner a session:
+wire changes, and the outline, pins and macros stay exactly as frozen. Steps 2 and 7 below, which split a
+slew-limited net and route the block again, are written but off (``KIT_ECO_SPLIT = 0``): they mend the slew but the
+new route breaks the technology's rules (runs eco-3 and eco-4). Every session times with the update's extraction,
+one corner a session:
 
 1. Each barred instance is replaced by an allowed twin of the same layout (an SLVT flip-flop by its LVT twin). An
    xp33 cell has no such twin, so the step stops on one. The frozen design bars every xp cell but the HB delay cells,
    and its flip-flops are LVT, so it has none.
-2. Clock gates whose registers arrive after 335 ps at the slow corner are made SLVT, which brings the latest gated
+2. Off. At the fast corner, each net with pins over 310 ps of slew is split (scripts/eco_split.tcl): its sinks farther
+   from the driver than half the farthest move to a new BUFx6f_ASAP7_75t_L on the run of filler cells nearest their
+   centroid. In trials on eco-2's database (not kept), the router's incremental mode, with the block's own wiring
+   kept, read that wiring as about 946,000 violations in its first pass and did not converge, so the step removes
+   every signal wire and routes the block again in detail from the kept global route (the new net from an incremental
+   global route), then repairs antennas as the flow does. It stops on any router violation, unrouted net or illegal
+   placement left. On the frozen database this is one net, the test-enable net of the return FIFO's gate clones (run
+   eco-3). The router reported no violation, but its route has none of the patch rectangles that the frozen flow's
+   route has, and the sign-off finds 38,092 breaks of the technology LEF's rules (31,133 of them minimum area on M2)
+   and 29,150 DRC markers (26,909 of them V1 enclosure by M2) in it (run eco-4). The cause is not yet known.
+3. Clock gates whose registers arrive after 335 ps at the slow corner are made SLVT, which brings the latest gated
    branches in by a few picoseconds.
-3. The driver of each pin over 310 ps of slew at the fast corner is made one flavour faster.
-4. Cells on each path under 10 ps of setup at the slow corner are made one flavour faster, registers excepted.
-5. The hold ECO of the frozen flow then runs at the fast, typical and slow corners with 5 ps of hold margin and 5 ps
+4. The driver of each pin still over 310 ps of slew at the fast corner is made one flavour faster.
+5. Cells on each path under 10 ps of setup at the slow corner are made one flavour faster, registers excepted.
+6. The hold ECO of the frozen flow then runs at the fast, typical and slow corners with 5 ps of hold margin and 5 ps
    of setup margin.
-6. The stock finishing steps fill, extract and stream the ECO database with the update's layer RC and rules.
+7. Off, with step 2. Short path ends that the GDS merge would join are removed (scripts/wire_ends.py): where the
+   router ended a path with a segment of a few nanometres and zero extension, KLayout's DEF reader joins it into the
+   segment before it and the GDS loses 6 nm of metal (run eco-3, 20 places). The script removes the point between the
+   two segments only where the net's metal stays the same, which it checks net by net.
+8. The stock finishing steps fill, extract and stream the ECO database with the update's layer RC and rules, and
+   the step stops if the merge still joins a path.
 
 The ECO signs off under ``signoff/compositor_eco.toml``, with the same limits, the update's rules in every corner, and
 a ``[frozen]`` table whose start is the frozen routed database and which keeps the ports, pins and their order, the
@@ -633,8 +650,10 @@ eco-1):
      - 329.8 ps
 
 Slew is not recovered. The 13 pins over the limit are test-enable pins of the return FIFO's gate clones, on one net
-whose slew is set by its wire, so a faster driver takes off only 1.2 ps. That net must be split at its cause in the
-frozen flow (design review row 21), or buffered and routed again in the ECO.
+whose slew is set by its wire, so a faster driver takes off only 1.2 ps. Splitting the net in the ECO mends it (no pin
+over 310 ps at the fast corner, run eco-3), but only with a new detailed route of the block, which has not yet come
+out clean (run eco-4). The miss stands in signoff/pending with the three attempts; the fix at its cause in the
+frozen flow (design review row 21) is barred by the freeze.
 
 Verification
 ------------

@@ -29,3 +29,8 @@ whatif-2,2026-12-21,6d6eb18,4ff18f0,signoff-4's database timed with the update's
 eco-2,2026-12-21,6d6eb18,df8a9f7,kit-update ECO on signoff-4's database and its sign-off run (SIGNOFF OPEN: electrical),+10.7 (update),0.0,,,+6.0 (fast; update),,0,12784,57.07,89177,21.58,eco-2.rst
 ci-8,2026-12-21,6d6eb18,fc4caab,global placement (CI; idle machine),-,-,-,-,-,,,,54.1,79153,23.57,ci-8.rst
 ci-9,2026-12-22,6d6eb18,3aaa4e3,global placement (CI; beside a flow run),-,-,-,-,-,,,,54.1,79153,23.57,ci-9.rst
+release-1,2026-12-22,6d6eb18,3aaa4e3,make signoff from a clean clone (frozen SIGNOFF PASS; ECO SIGNOFF FAIL: rtl under load and electrical open),+15.2,0.0,,,+4.1 (fast),,0,12784,57.07,89177,21.52,release-1.rst
+rel1-eco-rtl,2026-12-22,6d6eb18,3aaa4e3,signoff --only rtl on release-1's ECO database run alone (passes),,,,,,,,,,,,release-1.rst
+eco-3,2026-12-22,6d6eb18,6722c27,kit-update ECO with the slew net split and the block routed again (sign-off stopped after 22 checks: lvs gds/wires failed),+10.9 (update; ECO session),,,,+5.2 (fast; update; ECO session),,0,,,89178,21.57,eco-3.rst
+eco-4,2026-12-22,6d6eb18,b09a197,eco-3 with short path ends removed and its sign-off (SIGNOFF FAIL: routing 38092 LEF-rule breaks and drc; slew mended),+10.9 (update),0.0,,,+5.2 (fast; update),,0,,,89178,21.57,eco-4.rst
+eco-4r,2026-12-22,6d6eb18,b09a197,the whole split ECO from the frozen database (6_final.def equal to eco-4's),,,,,,,0,,,89178,21.57,eco-4.rst

@@ -28,10 +28,10 @@ name = "FF"
 rcx = "build/kitupdate/rcx_patterns.rules"
 
 # FROZEN DESIGN
-# The ECO swaps threshold-voltage flavours, which share their layout, and splits each net left over the slew limit
-# by a buffer placed where filler cells stood (scripts/eco_split.tcl). Logic allows that buffer; no other cell moves,
-# and the ports, pins, outline and macros stay as frozen. The split's route is done again in detail from the kept
-# global route, so every signal net's wires may differ (figure nets_rerouted).
+# The ECO swaps threshold-voltage flavours, which share their layout, so no cell moves, no pin or wire of a cell
+# changes, and the netlist keeps every cell and connection. (The split of slew-limited nets in flow/eco.mk, which
+# adds a buffer where filler cells stood and routes the block again, is off; with it on, logic allows that buffer
+# and the five fillers it replaces are not counted, run eco-3.)
 [frozen]
 start = "$frozen_build/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "logic"]

@@ -4,10 +4,12 @@
 # such a segment into the path next to it and keeps the zero extension, so the GDS loses a few nanometres of metal
 # that the database has (run eco-3: 20 pieces on M2, each 6 nm long, found missing from the GDS by the sign-off's
 # gds/wires item). This script removes the point between the short segment and its neighbour, so that the router's
-# metal is drawn by one segment that KLayout reads as it is. A point goes only where it carries no via, pin or
-# branch, and only if the net's metal stays the same: every shape after the change lies inside the shapes before it,
-# and every shape before it lies inside the shapes after it or a via's pad. It runs on the routed database before
-# fill and stops on anything it cannot prove unchanged.
+# metal is drawn by one segment that KLayout reads as it is. A point goes only where it carries no via and no branch,
+# and no pin connection that a kept neighbour lacks, and only if the net's metal stays the same: every shape after
+# the change lies inside the shapes and via pads before it, and every shape before it inside the shapes and via pads
+# after it. It runs on the routed database before fill and stops on anything it cannot prove unchanged. While it was
+# written, that check stopped it on two wrong removals (a point where the path turned back, and a middle point whose
+# extension reached past the path's end).
 #
 # Usage: openroad -python -exit wire_ends.py IN.odb OUT.odb REPORT
 import sys
