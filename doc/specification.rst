@@ -590,7 +590,8 @@ one corner a session:
    placement left. On the frozen database this is one net, the test-enable net of the return FIFO's gate clones (run
    eco-3). The router reported no violation, but its route has none of the patch rectangles that the frozen flow's
    route has, and the sign-off finds 38,092 breaks of the technology LEF's rules (31,133 of them minimum area on M2)
-   and 29,150 DRC markers (26,909 of them V1 enclosure by M2) in it (run eco-4). The cause is not yet known.
+   and 29,150 DRC markers (26,909 of them V1 enclosure by M2) in it (run eco-4). Routed in a session of its own, the
+   same database got its patch rectangles (probe drt-1), so the route is to move to a session of its own.
 3. Clock gates whose registers arrive after 335 ps at the slow corner are made SLVT, which brings the latest gated
    branches in by a few picoseconds.
 4. The driver of each pin still over 310 ps of slew at the fast corner is made one flavour faster.

@@ -32,13 +32,17 @@ merge's log had no "Joining path" warning (eco-3's had 20).
   and 271 corner-to-corner spacings on M3 and M2, 11 V1 spacings; stock blocks have none of these.
 
 The router reported no violation, yet its route holds none of the patch rectangles that the frozen flow's route has:
-decoding every wire, the frozen ``5_2_route.odb`` has 146,452 rectangles and the split's database 0. Minimum area
-and via enclosure on M2 are what such patches mend. Why the router made none in the ECO's session is not yet known;
-that session differs from the flow's route stage in that it sets the routing layers itself, keeps the filler cells
-in place and times the design before routing.
+decoding every wire, the frozen ``5_2_route.odb`` has 146,452 rectangles and the split's database 0. Minimum area and
+via enclosure on M2 are what such patches mend. A probe (drt-1) then prepared the split database
+the same way (the split, the incremental global route, every signal wire removed), wrote it, and routed it in an
+OpenROAD session that did nothing but read it and call ``detailed_route``: the router went through the same violation
+counts (22,789, 2,240, ..., 0) and made 146,612 patch rectangles, like the flow's route stage. So the patches go
+missing because of what the split session does before routing in the same session (timing, extraction, the routing-
+layer settings and the incremental global route), and the next attempt routes in a session of its own. The probe's
+database was not carried through the rest of the ECO or signed off.
 
-The split is therefore left off in flow/eco.mk (``KIT_ECO_SPLIT = 0``), the ECO keeps the frozen wires, and the
-slew miss goes back on the pending list with the three attempts. Two own checks were seen to fail on bad inputs
-here: the finishing step's test for joined paths on eco-3's merge log, and wire_ends.py's metal check, which stopped
-the script twice while it was written (a point where a path turned back, and a middle point whose extension reached
-past the path's end).
+The split is therefore left off in flow/eco.mk (``KIT_ECO_SPLIT = 0``), the ECO keeps the frozen wires, and the slew
+miss goes back on the pending list with the three attempts. Two own checks were seen to fail on bad inputs here: the
+finishing step's test for joined paths on eco-3's merge log, and wire_ends.py's metal check, which stopped the script
+twice while it was written (a point where a path turned back, and a middle point whose extension reached past the
+path's end).

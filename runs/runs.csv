@@ -34,3 +34,5 @@ rel1-eco-rtl,2026-12-22,6d6eb18,3aaa4e3,signoff --only rtl on release-1's ECO da
 eco-3,2026-12-22,6d6eb18,6722c27,kit-update ECO with the slew net split and the block routed again (sign-off stopped after 22 checks: lvs gds/wires failed),+10.9 (update; ECO session),,,,+5.2 (fast; update; ECO session),,0,,,89178,21.57,eco-3.rst
 eco-4,2026-12-22,6d6eb18,b09a197,eco-3 with short path ends removed and its sign-off (SIGNOFF FAIL: routing 38092 LEF-rule breaks and drc; slew mended),+10.9 (update),0.0,,,+5.2 (fast; update),,0,,,89178,21.57,eco-4.rst
 eco-4r,2026-12-22,6d6eb18,b09a197,the whole split ECO from the frozen database (6_final.def equal to eco-4's),,,,,,,0,,,89178,21.57,eco-4.rst
+ci-10,2026-12-22,6d6eb18,dd999d9,global placement (CI; beside a router run),-,-,-,-,-,,,,54.1,79153,23.57,ci-10.rst
+drt-1,2026-12-22,6d6eb18,b09a197,probe: the split database routed in a session of its own (146612 patch rectangles; 0 router violations; not carried on),,,,,,,,,,,,eco-4.rst
