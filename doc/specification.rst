@@ -585,13 +585,14 @@ one corner a session:
    from the driver than half the farthest move to a new BUFx6f_ASAP7_75t_L on the run of filler cells nearest their
    centroid. In trials on eco-2's database (not kept), the router's incremental mode, with the block's own wiring
    kept, read that wiring as about 946,000 violations in its first pass and did not converge, so the step removes
-   every signal wire and routes the block again in detail from the kept global route (the new net from an incremental
-   global route), then repairs antennas as the flow does. It stops on any router violation, unrouted net or illegal
-   placement left. On the frozen database this is one net, the test-enable net of the return FIFO's gate clones (run
-   eco-3). The router reported no violation, but its route has none of the patch rectangles that the frozen flow's
-   route has, and the sign-off finds 38,092 breaks of the technology LEF's rules (31,133 of them minimum area on M2)
-   and 29,150 DRC markers (26,909 of them V1 enclosure by M2) in it (run eco-4). Routed in a session of its own, the
-   same database got its patch rectangles (probe drt-1), so the route is to move to a session of its own.
+   every signal wire, and the block is routed again in detail from the kept global route (the new net from an
+   incremental global route), then repairs antennas as the flow does. It stops on any router violation, unrouted net
+   or illegal placement left. On the frozen database this is one net, the test-enable net of the return FIFO's gate
+   clones (run eco-3). The router reported no violation, but the sign-off found 38,092 breaks of the technology LEF's
+   rules (31,133 of them minimum area on M2) and 29,150 DRC markers (26,909 of them V1 enclosure by M2) in its
+   database (run eco-4): written after an extraction in the same session, the database had lost every patch rectangle
+   of the router's wires (probes drt-1 and rcx-1). The route now runs in a session of its own (scripts/eco_route.tcl)
+   that writes the database before it extracts; this version is not yet signed off.
 3. Clock gates whose registers arrive after 335 ps at the slow corner are made SLVT, which brings the latest gated
    branches in by a few picoseconds.
 4. The driver of each pin still over 310 ps of slew at the fast corner is made one flavour faster.

@@ -35,22 +35,26 @@ KIT_ECO_CLOCK_LATEST_PS = 335
 KIT_ECO_SLEW_TARGET_PS = 310
 # SPLIT OF SLEW-LIMITED NETS (off)
 # With KIT_ECO_SPLIT = 1, a net whose pins stay over that slew after the barred cells are replaced is split: its far
-# sinks move to a new buffer of this kind, on the place of filler cells, and the block is routed again in detail from
-# its guides (scripts/eco_split.tcl); short path ends that the GDS merge would join are then removed
-# (scripts/wire_ends.py). It mends the slew (run eco-3), but the new route breaks the technology LEF's rules in
-# about 38,000 places that the router did not report, corner spacing and minimum area on M2 to M4 among them (run
-# eco-4), so the ECO leaves it off and keeps the frozen wires. A flavour swap of the driver took off only 1.2 ps
-# (run eco-2), and the miss stands in signoff/pending.
+# sinks move to a new buffer of this kind, on the place of filler cells, and the block is routed again in detail
+# from its guides in a session of its own (scripts/eco_split.tcl, scripts/eco_route.tcl); short path ends that the
+# GDS merge would join are then removed (scripts/wire_ends.py). It mends the slew (run eco-3). In run eco-4 the
+# routed database was written after an extraction in the same session, which drops every patch rectangle of the
+# router's wires (probe rcx-1), and it broke the technology LEF's rules in 38,092 places. eco_route.tcl now writes
+# the database before it extracts; that version is not yet signed off, so the ECO leaves the split off and keeps the
+# frozen wires. A flavour swap of the driver took off only 1.2 ps (run eco-2), and the miss stands in
+# signoff/pending.
 KIT_ECO_SPLIT = 0
 KIT_ECO_SPLIT_BUFFER = BUFx6f_ASAP7_75t_L
 KIT_ECO_DROUTE_END_ITER = 64
 ifeq ($(KIT_ECO_SPLIT),1)
-ECO_SPLIT_STEP = $(ECO_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/scripts/eco_split.tcl RUN_LOG_NAME_STEM=7_1_eco_split \
-  ECO_INPUT_DB=$(ECO_BUILD)/eco_start.odb ECO_OUTPUT_DB=$(ECO_BUILD)/eco_split.odb \
-  ECO_SDC=$(FLOW_DIR)/constraints/compositor.sdc ECO_SPEF=$(ECO_BUILD)/eco_split.spef \
+ECO_SPLIT_ARGS = ECO_SDC=$(FLOW_DIR)/constraints/compositor.sdc ECO_SPEF=$(ECO_BUILD)/eco_split.spef \
   ECO_SLEW_TARGET_PS=$(KIT_ECO_SLEW_TARGET_PS) ECO_SPLIT_BUFFER=$(KIT_ECO_SPLIT_BUFFER) \
   ECO_DROUTE_END_ITER=$(KIT_ECO_DROUTE_END_ITER) ECO_DRC_REPORT=$(ECO_REPORTS)_split_drc.rpt \
   ECO_ANTENNA_REPORT=$(ECO_REPORTS)_split_antenna.rpt ECO_REPORT=$(ECO_REPORTS)_split.rpt
+ECO_SPLIT_STEP = $(ECO_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/scripts/eco_split.tcl RUN_LOG_NAME_STEM=7_1_eco_split \
+  ECO_INPUT_DB=$(ECO_BUILD)/eco_start.odb ECO_OUTPUT_DB=$(ECO_BUILD)/eco_unrouted.odb $(ECO_SPLIT_ARGS) && \
+  $(ECO_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/scripts/eco_route.tcl RUN_LOG_NAME_STEM=7_1_eco_route \
+  ECO_INPUT_DB=$(ECO_BUILD)/eco_unrouted.odb ECO_OUTPUT_DB=$(ECO_BUILD)/eco_split.odb $(ECO_SPLIT_ARGS)
 ECO_WIRE_ENDS_STEP = $(CHECKS_OPENROAD_PYTHON) $(FLOW_DIR)/scripts/wire_ends.py $(ECO_BUILD)/eco_applied.odb \
   $(ECO_BUILD)/5_route.odb $(ECO_REPORTS)_wire_ends.rpt > $(ECO_BUILD)/logs/7_9_eco_wire_ends.log 2>&1
 else
@@ -61,7 +65,8 @@ endif
 KIT_ECO_INPUTS = --files $(ECO_FROZEN_BUILD)/5_route.odb $(ECO_FROZEN_BUILD)/5_route.sdc \
   $(KIT_UPDATE_OUTPUTS) $(FLOW_DIR)/constraints/compositor.sdc $(FLOW_DIR)/eco.mk $(FLOW_DIR)/scripts/eco_setup.tcl \
   $(FLOW_DIR)/scripts/eco_hold.tcl $(FLOW_DIR)/scripts/eco_apply.tcl $(FLOW_DIR)/scripts/eco_barred.tcl \
-  $(FLOW_DIR)/scripts/eco_split.tcl $(FLOW_DIR)/scripts/route_layers.tcl $(FLOW_DIR)/scripts/wire_ends.py \
+  $(FLOW_DIR)/scripts/eco_split.tcl $(FLOW_DIR)/scripts/eco_route.tcl $(FLOW_DIR)/scripts/route_layers.tcl \
+  $(FLOW_DIR)/scripts/wire_ends.py \
   --text $(KIT_ECO_SPLIT) --sections FINISHING
 
 .PHONY: kit-eco kit-eco-finish

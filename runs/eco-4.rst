@@ -31,15 +31,16 @@ merge's log had no "Joining path" warning (eco-3's had 20).
 - **drc failed** (3 of 7 items), in the 113 of 561 windows that the deck sampled: 26,909 V1 enclosures by M2, 1,959
   and 271 corner-to-corner spacings on M3 and M2, 11 V1 spacings; stock blocks have none of these.
 
-The router reported no violation, yet its route holds none of the patch rectangles that the frozen flow's route has:
-decoding every wire, the frozen ``5_2_route.odb`` has 146,452 rectangles and the split's database 0. Minimum area and
-via enclosure on M2 are what such patches mend. A probe (drt-1) then prepared the split database
-the same way (the split, the incremental global route, every signal wire removed), wrote it, and routed it in an
-OpenROAD session that did nothing but read it and call ``detailed_route``: the router went through the same violation
-counts (22,789, 2,240, ..., 0) and made 146,612 patch rectangles, like the flow's route stage. So the patches go
-missing because of what the split session does before routing in the same session (timing, extraction, the routing-
-layer settings and the incremental global route), and the next attempt routes in a session of its own. The probe's
-database was not carried through the rest of the ECO or signed off.
+The router reported no violation, yet the database holds none of the patch rectangles that the frozen flow's route
+has: decoding every wire, the frozen ``5_2_route.odb`` has 146,452 rectangles and the split's database 0. Minimum area
+and via enclosure on M2 are what such patches mend. A probe (drt-1) prepared the split database the same way (the
+split, the incremental global route, every signal wire removed), wrote it, and routed it in an OpenROAD session that
+did nothing but read it, call ``detailed_route`` and write it: the router went through the same violation counts
+(22,789, 2,240, ..., 0), and the database held 146,612 patch rectangles. A second probe (rcx-1) read that database,
+ran ``extract_parasitics`` with the update's rules and wrote it again: it then held none. The split's session extracts
+after routing for its slew report and wrote the database after that, which is how eco-3's and eco-4's route lost its
+patches. A third session (eco-5, flow/eco.mk with the route moved to scripts/eco_route.tcl but still writing after its
+extraction) confirmed it with 0 rectangles and was stopped; eco_route.tcl now writes the database before it extracts.
 
 The split is therefore left off in flow/eco.mk (``KIT_ECO_SPLIT = 0``), the ECO keeps the frozen wires, and the slew
 miss goes back on the pending list with the three attempts. Two own checks were seen to fail on bad inputs here: the

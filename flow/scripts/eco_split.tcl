@@ -9,9 +9,11 @@
 #
 # Routing: the router's incremental mode, with the block's own wiring kept, read that wiring as about 946,000
 # violations in its first pass and did not converge, whether the untouched nets kept their guides or not. This
-# session therefore keeps the global routing (incremental global route for the changed nets) and routes every
-# signal net again in detail from the guides, then repairs antennas as the flow does. It stops on any router
-# violation left, on an unrouted net and on an illegal placement.
+# session therefore keeps the global routing (incremental global route for the changed nets), removes every signal
+# wire and writes the database; scripts/eco_route.tcl routes it again in detail in a session of its own. (Run eco-4
+# routed here and extracted afterwards for the slew report; the database, written after that extraction, had lost
+# all 146,612 patch rectangles of the router's wires and broke minimum area and via enclosure in tens of thousands
+# of places: probes drt-1 and rcx-1.)
 #
 # Times are in the timer's user unit, the picosecond.
 set target $::env(ECO_SLEW_TARGET_PS)
@@ -79,7 +81,8 @@ say [format "before: %d pins over %s ps at the fast corner on %d nets, worst %.1
 if {![dict size $nets]} {
   say "no net to split"
   close $report
-  write_db $::env(ECO_OUTPUT_DB)
+  # A database written after the extraction loses its patch rectangles (probe rcx-1): the input goes on unchanged.
+  file copy -force $::env(ECO_INPUT_DB) $::env(ECO_OUTPUT_DB)
   exit
 }
 
@@ -245,62 +248,5 @@ foreach net [$block getNets] {
   }
 }
 say "signal wires removed for the new route: $destroyed"
-# The layers are those given to set_routing_layers above.
-set route_args [list -output_drc $::env(ECO_DRC_REPORT) -droute_end_iter $::env(ECO_DROUTE_END_ITER) -verbose 1]
-detailed_route {*}$route_args
-set antenna_rounds 0
-while {[check_antennas] && $antenna_rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
-  repair_antennas
-  detailed_route {*}$route_args
-  incr antenna_rounds
-}
-set antenna_nets [check_antennas -report_file $::env(ECO_ANTENNA_REPORT)]
-say "antenna repair rounds: $antenna_rounds, nets still violating: $antenna_nets"
-
-# The router's report lists one 'violation type:' line a violation.
-set violations 0
-set handle [open $::env(ECO_DRC_REPORT)]
-while {[gets $handle line] >= 0} {
-  if {[string match "violation type:*" [string trim $line]]} {
-    incr violations
-  }
-}
-close $handle
-say "router violations left: $violations"
-
-set unrouted {}
-foreach net [$block getNets] {
-  if {[$net isSpecial]} {
-    continue
-  }
-  if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2 && [$net getWire] eq "NULL"} {
-    lappend unrouted [$net getName]
-  }
-}
-say "nets with two or more pins and no wire: [llength $unrouted] [lrange $unrouted 0 9]"
-
-# The rest of each replaced run takes fillers again.
-filler_placement $fill_masters
-global_connect
-set placement_errors [catch {check_placement -verbose} placement_message]
-say "check_placement: [expr {$placement_errors ? "failed: $placement_message" : "legal"}]"
-
-# SLEW AFTER
-extract_and_time
-set violators [slew_violators]
-set worst 0.0
-foreach {pin slew} $violators {
-  if {$slew > $worst} {
-    set worst $slew
-  }
-}
-say [format "after: %d pins over %s ps at the fast corner, worst %.1f ps" [expr {[llength $violators] / 2}] $target $worst]
-foreach {pin slew} $violators {
-  say "  $pin $slew ps"
-}
 close $report
-
-if {$violations || [llength $unrouted] || $placement_errors || $antenna_nets} {
-  error "eco_split.tcl: the split database is not clean (see $::env(ECO_REPORT))"
-}
 write_db $::env(ECO_OUTPUT_DB)
