@@ -39,3 +39,4 @@ drt-1,2026-12-22,6d6eb18,b09a197,probe: the split database routed in a session o
 rel1-eco-final,2026-12-22,6d6eb18,193b29c,ECO sign-off of release-1's ECO database with the final configuration (SIGNOFF OPEN: electrical pending; 28 pass),+10.7 (update),0.0,,,+6.0 (fast; update),,0,12784,57.07,89177,21.58,release-1.rst
 rcx-1,2026-12-22,6d6eb18,b09a197,probe: drt-1's routed database extracted and written again in one session (patch rectangles 146612 -> 0),,,,,,,,,,,,eco-4.rst
 eco-5,2026-12-22,6d6eb18,193b29c with eco_route.tcl uncommitted,split ECO with the route in its own session still writing after extraction (0 patch rectangles; stopped after the route),,,,,,,0,,,,,eco-4.rst
+ci-11,2026-12-22,6d6eb18,27595f4,global placement (CI; beside a router run),-,-,-,-,-,,,,54.1,79153,23.57,ci-11.rst
