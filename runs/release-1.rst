@@ -54,7 +54,7 @@ This run is not the release: its ECO sign-off failed. The split of the slew-limi
 eco-4) is left off, so the ECO of the current configuration is this run's.
 
 Run **rel1-eco-final** signed off this run's ECO database again with the configuration and pending list of
-193b29c (``signoff run signoff/compositor_eco.toml -j 7``, 05:12 to 06:09 UTC, beside the 8-thread probe drt-1 and
+dd999d9 (``signoff run signoff/compositor_eco.toml -j 7``, 05:12 to 06:09 UTC, beside the 8-thread probe drt-1 and
 then the ECO trial eco-5): **SIGNOFF OPEN**, 28 checks pass, rtl among them (7 of 7, 2,283 s), routing 6 of 6, drc
 3 of 3, gatesim 24 of 24, goals 5 of 5 (cells added, removed and moved 0, resized 59, nets rerouted 0); open:
 electrical, the slew miss on the pending list. This is the ECO database's state: every check but the pending one

@@ -36,7 +36,7 @@ eco-4,2026-12-22,6d6eb18,b09a197,eco-3 with short path ends removed and its sign
 eco-4r,2026-12-22,6d6eb18,b09a197,the whole split ECO from the frozen database (6_final.def equal to eco-4's),,,,,,,0,,,89178,21.57,eco-4.rst
 ci-10,2026-12-22,6d6eb18,dd999d9,global placement (CI; beside a router run),-,-,-,-,-,,,,54.1,79153,23.57,ci-10.rst
 drt-1,2026-12-22,6d6eb18,b09a197,probe: the split database routed in a session of its own (146612 patch rectangles; 0 router violations; not carried on),,,,,,,,,,,,eco-4.rst
-rel1-eco-final,2026-12-22,6d6eb18,193b29c,ECO sign-off of release-1's ECO database with the final configuration (SIGNOFF OPEN: electrical pending; 28 pass),+10.7 (update),0.0,,,+6.0 (fast; update),,0,12784,57.07,89177,21.58,release-1.rst
+rel1-eco-final,2026-12-22,6d6eb18,dd999d9,ECO sign-off of release-1's ECO database with the final configuration (SIGNOFF OPEN: electrical pending; 28 pass),+10.7 (update),0.0,,,+6.0 (fast; update),,0,12784,57.07,89177,21.58,release-1.rst
 rcx-1,2026-12-22,6d6eb18,b09a197,probe: drt-1's routed database extracted and written again in one session (patch rectangles 146612 -> 0),,,,,,,,,,,,eco-4.rst
 eco-5,2026-12-22,6d6eb18,193b29c with eco_route.tcl uncommitted,split ECO with the route in its own session still writing after extraction (0 patch rectangles; stopped after the route),,,,,,,0,,,,,eco-4.rst
 ci-11,2026-12-22,6d6eb18,27595f4,global placement (CI; beside a router run),-,-,-,-,-,,,,54.1,79153,23.57,ci-11.rst
