@@ -34,15 +34,15 @@ KIT_ECO_HOLD_MARGIN_PS = 5
 KIT_ECO_CLOCK_LATEST_PS = 335
 KIT_ECO_SLEW_TARGET_PS = 310
 # SPLIT OF SLEW-LIMITED NETS (off)
-# With KIT_ECO_SPLIT = 1, a net whose pins stay over that slew after the barred cells are replaced is split: its far
-# sinks move to a new buffer of this kind, on the place of filler cells, and the block is routed again in detail
-# from its guides in a session of its own (scripts/eco_split.tcl, scripts/eco_route.tcl); short path ends that the
-# GDS merge would join are then removed (scripts/wire_ends.py). It mends the slew (run eco-3). In run eco-4 the
-# routed database was written after an extraction in the same session, which drops every patch rectangle of the
-# router's wires (probe rcx-1), and it broke the technology LEF's rules in 38,092 places. eco_route.tcl now writes
-# the database before it extracts; that version is not yet signed off, so the ECO leaves the split off and keeps the
-# frozen wires. A flavour swap of the driver took off only 1.2 ps (run eco-2), and the miss stands in
-# signoff/pending.
+# A net whose pins stay over that slew after the barred cells are replaced is split: its far sinks move to a new
+# buffer of this kind, on the place of filler cells, and the block is routed again in detail from its guides in a
+# session of its own (scripts/eco_split.tcl, scripts/eco_route.tcl); short path ends that the GDS merge would join
+# are then removed (scripts/wire_ends.py). A flavour swap of the driver took off only 1.2 ps (run eco-2); the split
+# mends the slew (run eco-3). The route is written before any extraction: written after one in the same session,
+# the database lost every patch rectangle of the router's wires (probe rcx-1) and broke the technology LEF's rules
+# in 38,092 places (run eco-4). Run eco-6 routed it that way clean (0 router violations, 146,612 patch rectangles
+# kept, no pin over 310 ps), but its fill, GDS and sign-off have not yet run, so the split stays off and the ECO
+# keeps the frozen wires.
 KIT_ECO_SPLIT = 0
 KIT_ECO_SPLIT_BUFFER = BUFx6f_ASAP7_75t_L
 KIT_ECO_DROUTE_END_ITER = 64

@@ -9,8 +9,10 @@
 # and a slow session in turn, each starting from the swaps of the one before (ECO_SWAPS_IN). In the fast and typical
 # sessions, the cells on each worst hold path under ECO_HOLD_MARGIN_PS are swapped one step slower, the cell with
 # the most setup slack first. The slow session mends its own hold misses too, then takes back every swap that
-# leaves a path through its cell with less than ECO_SETUP_MARGIN_PS of setup slack. Registers other than the
-# launching one, clock gates and the clock tree are never touched.
+# leaves a path through its cell with less than ECO_SETUP_MARGIN_PS of setup slack. The candidates are the cells
+# of the path as the timer lists it, from the clock source on, so a clock buffer on the launch side may be swapped
+# too (clock_leaf_178 went from SLVT to LVT in the frozen flow and in the kit-update ECO; the clock-tree check reads
+# the tree after the swaps). Registers other than the launching one and clock gates are never touched.
 
 # Times are in the timer's user unit, which is the picosecond of the kit's Liberty and the SDC. A path's own slack
 # comes in seconds and is converted by slack_ps.

@@ -9,7 +9,9 @@
 # the change lies inside the shapes and via pads before it, and every shape before it inside the shapes and via pads
 # after it. It runs on the routed database before fill and stops on anything it cannot prove unchanged. While it was
 # written, that check stopped it on two wrong removals (a point where the path turned back, and a middle point whose
-# extension reached past the path's end).
+# extension reached past the path's end), and on run eco-6's database on the end of a two-point path that no other
+# path covers. A point whose removal would change the metal is now kept and reported; the router's patch rectangles
+# are copied and checked unchanged.
 #
 # Usage: openroad -python -exit wire_ends.py IN.odb OUT.odb REPORT
 import sys
@@ -25,9 +27,33 @@ D = odb.dbWireDecoder
 TERMINATING = {D.PATH, D.JUNCTION, D.SHORT, D.VWIRE, D.END_DECODE}
 
 
+# The wire's raw stream stores a rectangle (a patch the router adds beside a point) as one opcode of this value,
+# whose datum is the first offset, followed by three operand entries with the other three. The Python binding of
+# the decoder cannot return them (its getRect takes four int references), so they are read from the raw stream, in
+# order, and matched one to one with the decoder's RECT opcodes.
+RAW_RECT = 14
+RAW_OPERAND = 11
+RAW_MASK = 0x1F
+
+
+def raw_rects(wire):
+    """The offsets (dx1, dy1, dx2, dy2) of every rectangle of the wire from the previous point, in order."""
+    rects = []
+    length = wire.length()
+    for i in range(length):
+        if wire.getOpcode(i) & RAW_MASK != RAW_RECT:
+            continue
+        if i + 3 >= length or any(wire.getOpcode(i + k) & RAW_MASK != RAW_OPERAND for k in (1, 2, 3)):
+            raise SystemExit(f"wire_ends.py: {wire.getNet().getName()} has a rectangle that is not followed by three "
+                             "operands")
+        rects.append(tuple(wire.getData(i + k) for k in range(4)))
+    return rects
+
+
 def decode(wire):
     """Every opcode of the wire with its data, in order."""
     ops = []
+    rects = raw_rects(wire)
     dec = odb.dbWireDecoder()
     dec.begin(wire)
     while True:
@@ -35,6 +61,9 @@ def decode(wire):
         entry = {"op": op}
         if op == D.END_DECODE:
             ops.append(entry)
+            if rects:
+                raise SystemExit(f"wire_ends.py: {wire.getNet().getName()} has {len(rects)} raw rectangles more than "
+                                 "the decoder returned")
             return ops
         if op in (D.PATH, D.SHORT, D.VWIRE):
             entry["layer"] = dec.getLayer()
@@ -52,7 +81,9 @@ def decode(wire):
             entry["via"] = dec.getVia() if op == D.VIA else dec.getTechVia()
             entry["id"] = dec.getJunctionId()
         if op == D.RECT:
-            entry["rect"] = dec.getRect()
+            if not rects:
+                raise SystemExit(f"wire_ends.py: {wire.getNet().getName()} has more rectangles than its raw stream")
+            entry["rect"] = rects.pop(0)
         if op == D.ITERM:
             entry["iterm"] = dec.getITerm()
         if op == D.BTERM:
@@ -254,6 +285,13 @@ def shapes(wire):
                         pads.append((box.getTechLayer().getName(), last[0] + box.xMin(), last[1] + box.yMin(),
                                      last[0] + box.xMax(), last[1] + box.yMax()))
             last = None if last is None else (last[0], last[1], None)
+        elif op == D.RECT:
+            # a patch, offset from the last point or via, on the current layer
+            if last is None:
+                raise SystemExit(f"wire_ends.py: a rectangle without a point before it on {wire.getNet().getName()}")
+            dx1, dy1, dx2, dy2 = entry["rect"]
+            result.append((layer.getName(), last[0] + min(dx1, dx2), last[1] + min(dy1, dy2),
+                           last[0] + max(dx1, dx2), last[1] + max(dy1, dy2)))
         elif op in (D.POINT, D.POINT_EXT):
             half = (rule.getWidth() if rule else layer.getWidth()) // 2
             x, y, ext = point_of(entry)
@@ -298,9 +336,28 @@ def uncovered(rect, cover):
     return pieces
 
 
+def keeps_metal(wire, ops, drop):
+    """Writes the wire without the points in drop and tells whether its vias, rectangles and metal stayed the same;
+    if not, the wire is written back as it was."""
+    before, pads = shapes(wire)
+    rects_before = [entry["rect"] for entry in ops if entry["op"] == D.RECT]
+    encode(wire, ops, drop)
+    rects_after = [entry["rect"] for entry in decode(wire) if entry["op"] == D.RECT]
+    after, pads_after = shapes(wire)
+    same = (sorted(pads) == sorted(pads_after) and rects_after == rects_before
+            and not [r for r in after if uncovered(r, before + pads)]
+            and not [r for r in before if uncovered(r, after + pads)])
+    if not same:
+        encode(wire, ops, set())
+        if decode(wire) != ops:
+            raise SystemExit(f"wire_ends.py: {wire.getNet().getName()} could not be written back as it was")
+    return same
+
+
 report = open(report_path, "w")
 changed = 0
 dropped = 0
+kept = 0
 for net in block.getNets():
     wire = net.getWire()
     if wire is None or net.isSpecial():
@@ -308,24 +365,30 @@ for net in block.getNets():
     ops = decode(wire)
     # a point where a branch starts stays
     referenced = {entry.get("junction") for entry in ops}
-    drop = {i for i in short_points(ops) if ops[i]["id"] not in referenced}
-    if not drop:
+    candidates = sorted(i for i in short_points(ops) if ops[i]["id"] not in referenced)
+    if not candidates:
         continue
-    before, pads = shapes(wire)
-    encode(wire, ops, drop)
-    after, pads_after = shapes(wire)
-    if sorted(pads) != sorted(pads_after):
-        raise SystemExit(f"wire_ends.py: the vias of {net.getName()} moved")
-    grown = [r for r in after if uncovered(r, before + pads)]
-    lost = [r for r in before if uncovered(r, after + pads)]
-    if grown or lost:
-        raise SystemExit(f"wire_ends.py: {net.getName()} did not keep its metal (grown {grown}, lost {lost})")
+    # All candidates together first; if the metal would change, one at a time, keeping each point whose removal
+    # would change it (for example the end of a two-point path that no other path's extension covers).
+    drop = set(candidates)
+    if not keeps_metal(wire, ops, drop):
+        drop = set()
+        for i in candidates:
+            if keeps_metal(wire, ops, drop | {i}):
+                drop.add(i)
+            else:
+                x, y, ext = point_of(ops[i])
+                report.write(f"{net.getName()} point ({x} {y}) kept: removing it would change the metal\n")
+                kept += 1
+        if drop and not keeps_metal(wire, ops, drop):
+            raise SystemExit(f"wire_ends.py: {net.getName()} did not keep its metal")
     for i in sorted(drop):
         x, y, ext = point_of(ops[i])
         report.write(f"{net.getName()} point ({x} {y}) removed, metal unchanged\n")
-    changed += 1
-    dropped += len(drop)
-report.write(f"points removed: {dropped} on {changed} nets\n")
+    if drop:
+        changed += 1
+        dropped += len(drop)
+report.write(f"points removed: {dropped} on {changed} nets; points kept because the metal would change: {kept}\n")
 report.close()
-print(f"wire_ends.py: removed {dropped} points on {changed} nets")
+print(f"wire_ends.py: removed {dropped} points on {changed} nets, kept {kept}")
 odb.write_db(db, out_db)
