@@ -41,8 +41,8 @@ KIT_ECO_SLEW_TARGET_PS = 310
 # mends the slew (run eco-3). The route is written before any extraction: written after one in the same session,
 # the database lost every patch rectangle of the router's wires (probe rcx-1) and broke the technology LEF's rules
 # in 38,092 places (run eco-4). Run eco-6 routed it that way clean (0 router violations, 146,612 patch rectangles
-# kept, no pin over 310 ps), but its fill, GDS and sign-off have not yet run, so the split stays off and the ECO
-# keeps the frozen wires.
+# kept, no pin over 310 ps) and through fill and GDS, but its own checks and sign-off have not yet run, so the split
+# stays off and the ECO keeps the frozen wires.
 KIT_ECO_SPLIT = 0
 KIT_ECO_SPLIT_BUFFER = BUFx6f_ASAP7_75t_L
 KIT_ECO_DROUTE_END_ITER = 64

@@ -25,6 +25,10 @@ then stopped it on ``u_axi_read_port/beat\[143\]``: the end point of a two-point
 extension covers would have been removed. The script now keeps such a point (reported as kept) and removes the
 rest: 18 points on 17 nets removed, 2 kept (``beat\[143\]`` and ``u_line_config/_1440_``).
 
-Not yet run: the fill and GDS (whose merge may join the two kept paths, which the finishing step reports as a
-failure), the ECO's own checks and its sign-off. The split therefore stays off in flow/eco.mk and the slew miss
-stays in signoff/pending.
+With that script (committed in c548d78), the ECO's swaps and the finishing steps then ran
+(``make kit-eco-finish``, 2 min 8 s from the routed database): fill, final report and GDS merge passed, and the
+merge log has no ``Joining path`` line, so the two kept points were not joined by KLayout's DEF reader.
+
+Not yet run: the ECO's own checks and its sign-off (a ``signoff run --only routing`` was started at the end of the
+session; its result is not recorded here). The split therefore stays off in flow/eco.mk and the slew miss stays in
+signoff/pending.
