@@ -29,6 +29,9 @@ With that script (committed in c548d78), the ECO's swaps and the finishing steps
 (``make kit-eco-finish``, 2 min 8 s from the routed database): fill, final report and GDS merge passed, and the
 merge log has no ``Joining path`` line, so the two kept points were not joined by KLayout's DEF reader.
 
-Not yet run: the ECO's own checks and its sign-off (a ``signoff run --only routing`` was started at the end of the
-session; its result is not recorded here). The split therefore stays off in flow/eco.mk and the slew miss stays in
+``signoff run signoff/compositor_eco.toml --only routing -j 4`` on this database (folder eco6-routing) gave
+``PASS routing, 6 of 6 items passed, 390 s`` (note: nets with a non-default rule were held to the LEF's spacing, not
+to that rule's); eco-4's database had failed the same item with 38,092 breaks. Wire length 579,880 um.
+
+Not yet run: the ECO's own checks and the rest of its sign-off (drc, lvs, electrical, slack and the others). The split therefore stays off in flow/eco.mk and the slew miss stays in
 signoff/pending.
