@@ -33,7 +33,7 @@ KIT_ECO_HOLD_MARGIN_PS = 5
 # drivers of pins over this slew are made faster (limit 320 ps).
 KIT_ECO_CLOCK_LATEST_PS = 335
 KIT_ECO_SLEW_TARGET_PS = 310
-# SPLIT OF SLEW-LIMITED NETS (off)
+# SPLIT OF SLEW-LIMITED NETS (on)
 # A net whose pins stay over that slew after the barred cells are replaced is split: its far sinks move to a new
 # buffer of this kind, on the place of filler cells, and the block is routed again in detail from its guides in a
 # session of its own (scripts/eco_split.tcl, scripts/eco_route.tcl); short path ends that the GDS merge would join
@@ -41,9 +41,9 @@ KIT_ECO_SLEW_TARGET_PS = 310
 # mends the slew (run eco-3). The route is written before any extraction: written after one in the same session,
 # the database lost every patch rectangle of the router's wires (probe rcx-1) and broke the technology LEF's rules
 # in 38,092 places (run eco-4). Run eco-6 routed it that way clean (0 router violations, 146,612 patch rectangles
-# kept, no pin over 310 ps) and through fill and GDS, but its own checks and sign-off have not yet run, so the split
-# stays off and the ECO keeps the frozen wires.
-KIT_ECO_SPLIT = 0
+# kept, no pin over 310 ps), through fill and GDS, and passed the sign-off's routing item (eco6-routing). Set 0, the
+# ECO keeps the frozen wires and the fast corner's slew limit is missed on one net (worst 0.3298 ns, run eco-2).
+KIT_ECO_SPLIT = 1
 KIT_ECO_SPLIT_BUFFER = BUFx6f_ASAP7_75t_L
 KIT_ECO_DROUTE_END_ITER = 64
 ifeq ($(KIT_ECO_SPLIT),1)

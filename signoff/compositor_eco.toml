@@ -28,10 +28,11 @@ name = "FF"
 rcx = "build/kitupdate/rcx_patterns.rules"
 
 # FROZEN DESIGN
-# The ECO swaps threshold-voltage flavours, which share their layout, so no cell moves, no pin or wire of a cell
-# changes, and the netlist keeps every cell and connection. (The split of slew-limited nets in flow/eco.mk, which
-# adds a buffer where filler cells stood and routes the block again, is off; with it on, logic allows that buffer
-# and the five fillers it replaces are not counted, run eco-3.)
+# The ECO swaps threshold-voltage flavours, which share their layout, so no swapped cell moves and no pin of a cell
+# changes. The split of slew-limited nets in flow/eco.mk adds one buffer where five filler cells stood and routes the
+# block again in detail: logic allows the added buffer, the fillers it replaces are not counted as removed cells
+# (run eco-3), and the outline, the pins, their order and every macro stay as frozen, so nothing is listed under
+# except.
 [frozen]
 start = "$frozen_build/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "logic"]
