@@ -571,17 +571,16 @@ with capacitance per unit length raised by 10% on M1 to M4 and 6% on M5 to M7. R
 the kit's.
 
 The frozen design's RTL and scripts stay as they are, so make still rebuilds its database. The ECO (``make kit-eco``,
-flow/eco.mk) starts from a copy of the frozen routed database before fill, in a build folder of its own, and changes
-nothing but threshold-voltage flavours. In this kit a cell's three flavours share their layout, so no cell moves, no
-wire changes, and the outline, pins and macros stay exactly as frozen. Steps 2 and 7 below, which split a
-slew-limited net and route the block again, are written but off (``KIT_ECO_SPLIT = 0``): they mend the slew but the
-new route breaks the technology's rules (runs eco-3 and eco-4). Every session times with the update's extraction,
-one corner a session:
+flow/eco.mk) starts from a copy of the frozen routed database before fill, in a build folder of its own. It swaps
+threshold-voltage flavours, which in this kit share their layout, and it splits the one slew-limited net with a new
+buffer where filler cells stood, after which the block is routed again in detail (steps 2 and 7 below,
+``KIT_ECO_SPLIT = 1``). No existing cell moves, and the outline, pins and macros stay exactly as frozen. Every session
+times with the update's extraction, one corner a session:
 
 1. Each barred instance is replaced by an allowed twin of the same layout (an SLVT flip-flop by its LVT twin). An
    xp33 cell has no such twin, so the step stops on one. The frozen design bars every xp cell but the HB delay cells,
    and its flip-flops are LVT, so it has none.
-2. Off. At the fast corner, each net with pins over 310 ps of slew is split (scripts/eco_split.tcl): its sinks farther
+2. At the fast corner, each net with pins over 310 ps of slew is split (scripts/eco_split.tcl): its sinks farther
    from the driver than half the farthest move to a new BUFx6f_ASAP7_75t_L on the run of filler cells nearest their
    centroid. In trials on eco-2's database (not kept), the router's incremental mode, with the block's own wiring
    kept, read that wiring as about 946,000 violations in its first pass and did not converge, so the step removes
@@ -592,17 +591,20 @@ one corner a session:
    rules (31,133 of them minimum area on M2) and 29,150 DRC markers (26,909 of them V1 enclosure by M2) in its
    database (run eco-4): written after an extraction in the same session, the database had lost every patch rectangle
    of the router's wires (probes drt-1 and rcx-1). The route now runs in a session of its own (scripts/eco_route.tcl)
-   that writes the database before it extracts; this version is not yet signed off.
+   that writes the database before it extracts. Routed so in run eco-6, the database kept all 146,612 patch
+   rectangles, the router left no violation and no pin over 310 ps, and the sign-off's routing item passed.
 3. Clock gates whose registers arrive after 335 ps at the slow corner are made SLVT, which brings the latest gated
    branches in by a few picoseconds.
 4. The driver of each pin still over 310 ps of slew at the fast corner is made one flavour faster.
 5. Cells on each path under 10 ps of setup at the slow corner are made one flavour faster, registers excepted.
 6. The hold ECO of the frozen flow then runs at the fast, typical and slow corners with 5 ps of hold margin and 5 ps
    of setup margin.
-7. Off, with step 2. Short path ends that the GDS merge would join are removed (scripts/wire_ends.py): where the
+7. With step 2, short path ends that the GDS merge would join are removed (scripts/wire_ends.py): where the
    router ended a path with a segment of a few nanometres and zero extension, KLayout's DEF reader joins it into the
    segment before it and the GDS loses 6 nm of metal (run eco-3, 20 places). The script removes the point between the
-   two segments only where the net's metal stays the same, which it checks net by net.
+   two segments only where the net's metal stays the same, which it checks net by net, keeping the router's patch
+   rectangles; a point whose removal would change the metal is kept and reported (2 of 20 in run eco-6, whose GDS
+   merge then joined no path).
 8. The stock finishing steps fill, extract and stream the ECO database with the update's layer RC and rules, and
    the step stops if the merge still joins a path.
 

@@ -41,3 +41,5 @@ rcx-1,2026-12-22,6d6eb18,b09a197,probe: drt-1's routed database extracted and wr
 eco-5,2026-12-22,6d6eb18,193b29c with eco_route.tcl uncommitted,split ECO with the route in its own session still writing after extraction (0 patch rectangles; stopped after the route),,,,,,,0,,,,,eco-4.rst
 ci-11,2026-12-22,6d6eb18,27595f4,global placement (CI; beside a router run),-,-,-,-,-,,,,54.1,79153,23.57,ci-11.rst
 eco-6,2026-12-22,6d6eb18,b92bea6 with KIT_ECO_SPLIT=1 and wire_ends.py uncommitted,split ECO with the route in its own session written before extraction (146612 patch rectangles; 0 router violations; 0 pins over 310 ps; fill and GDS pass; sign-off not run),,,,,,,0,,,,,eco-6.rst
+ci-12,2026-12-22,6d6eb18,c548d78,CI from a clean clone with pyenv on PATH (passed; 9 min 29 s),-,-,-,-,-,,,,,,,ci-12.rst
+ci-13,2026-12-22,6d6eb18,8710578,CI from a clean clone with the system Python (pytest from apt; passed; 596 s),-,-,-,-,-,,,,,,,ci-13.rst
