@@ -175,14 +175,14 @@ as in the specification.
      - The cloned gates share their enable nets: one AND4x1 drives 36 to 39 gates of a return-FIFO entry with
        118 fF against 46 fF, and 806 enable and 995 test-enable pins exceed the 320 ps slew limit at the tree stage.
      - serious
-     - Holds on the frozen design: sign-off's electrical and slack items pass (signoff-4, release-1), the worst pin
-       being a return-FIFO clone's SE pin at 316 ps at the fast corner. Under the kit update 13 such SE pins reach
-       330 ps, which a faster driver does not mend (runs eco-1, eco-2). Splitting the net in the ECO (its 19 far sinks
-       to a new BUFx6f) mends it: no pin over 310 ps at the fast corner (eco-3), and the sign-off's electrical item
-       passes (eco-4); but the block's new detailed route then breaks the technology's rules in 38,092 places
-       (eco-4), so the split is off and the miss stays open in signoff/pending. The frozen design keeps the shared
-       net.
-     - sign-off electrical and slack (gating) items; ECO sign-off electrical (eco-4)
+     - Holds on the frozen design: sign-off's electrical and slack items pass (signoff-4, release-1, release-2), the
+       worst pin being a return-FIFO clone's SE pin at 316 ps at the fast corner. Under the kit update 13 such SE pins
+       reach 330 ps, which a faster driver does not mend (runs eco-1, eco-2). The kit-update ECO splits the net (its
+       19 far sinks to a new BUFx6f where filler cells stood) and routes the block again in detail in a session that
+       writes before it extracts (eco-6); the first such route, written after an extraction, broke the technology's
+       rules (eco-4). In release-2 the ECO database's sign-off passes, electrical included, with the worst SE pin at
+       255.8 ps at the fast corner. The frozen design keeps the shared net.
+     - sign-off electrical and slack (gating) items; ECO sign-off electrical and routing (release-2)
    * - 22
      - Chains stitched by location cross branches whose arrivals differ by up to 37 ps at the fast corner, so hold
        repair put 5,050 HB cells on the tree-stage database, 3,715 of them only on scan inputs, and a 35 ps margin at

@@ -134,8 +134,8 @@ Clock latency at the registers
 For balancing the chip's clock spine: the delay from each clock port to the clock pins of the block's registers,
 read on the routed database with its extracted parasitics, each corner in a session of its own and without a
 driving cell on the port (``compositor_<corner>_latency.txt`` in the hand-off). Both databases' figures are from run
-release-1, the ECO database's with the kit update's extraction; its clk_noc latency is 166.3 / 195.7 / 215.1 ps at
-the slow corner.
+release-2, the ECO database's with the kit update's extraction; its clk_noc latency is 166.3 / 195.8 / 215.2 ps at
+the slow corner, 134.3 / 155.6 / 171.3 ps at the typical and 118.3 / 134.8 / 150.4 ps at the fast corner.
 
 .. list-table::
    :header-rows: 1
@@ -147,15 +147,15 @@ the slow corner.
      - clk_noc, frozen (2,424 sinks)
    * - slow (SS)
      - 259.3 / 294.2 / 332.7 ps
-     - 264.8 / 299.6 / 334.8 ps
+     - 264.5 / 299.3 / 333.6 ps
      - 162.6 / 192.0 / 211.8 ps
    * - typical (TT)
      - 209.3 / 235.0 / 273.9 ps
-     - 213.1 / 239.4 / 277.0 ps
+     - 212.9 / 239.1 / 276.1 ps
      - 131.4 / 152.5 / 168.5 ps
    * - fast (FF)
      - 182.8 / 204.0 / 244.3 ps
-     - 186.0 / 207.8 / 248.2 ps
+     - 185.8 / 207.5 / 247.2 ps
      - 115.7 / 132.1 / 146.3 ps
 
 Each figure is minimum / mean / maximum. The port budgets count from the mean (Clocks section of
@@ -167,9 +167,9 @@ Hold margin for flat timing
 
 Hold inside the block is repaired to 10 ps of margin in the flow and 4 ps by the hold ECO on the routed database (5 ps
 in the kit-update ECO). The sign-off's worst hold slack is +4.1 ps at the fast corner on the frozen database
-(release-1) and +6.0 ps on the ECO database (release-1). The sign-off command's notes on closing report hold inside an
+(release-2) and +5.2 ps on the ECO database (release-2). The sign-off command's notes on closing report hold inside an
 ASAP7 block 4 to 6 ps worse in flat chip timing than alone, so the frozen database leaves the lower end of that and
-the ECO database about its middle: the chip should time the block flat (both netlists, a SPEF per instance) before
+the ECO database slightly more: the chip should time the block flat (both netlists, a SPEF per instance) before
 tape-out and not rely on the timing views alone for hold. No flat chip-level run has been made here.
 
 What the block assumes
@@ -190,7 +190,7 @@ What the block assumes
   block feeds its M9 straps from the whole pad footprint, and its IR figure rests on this. The sign-off assumes VDD
   pad centres at x = 12.5 + 50i, y = 20.5 + 50j um from the die's lower left corner and VSS pads 25 um further in both
   directions (scripts/bump_sources.py); a chip whose bumps fall elsewhere over the block should rerun the IR check
-  with its own map. The drop was 1.97% on VDD and 1.60% on VSS (run release-1; 1.98% and 1.61% on the ECO database),
+  with its own map. The drop was 1.97% on VDD and 1.60% on VSS (run release-2; 1.98% and 1.61% on the ECO database),
   3% being this level's share.
 - Each SRAM draws 3.0 mW, which is an estimate. The twelve make 36 mW of the 60 to 90 mW expected for the block.
   The sign-off counts each SRAM at its Liberty power on the workload (about 3.2 mW) plus the locked 3.0 mW, about
@@ -252,10 +252,8 @@ SRAM power assumption.
 Not yet done
 ------------
 
-- The frozen database is signed off (release-1) and its views are written. The ECO database is not signed off: 13
-  test-enable pins of the return FIFO's gate clones are at up to 0.330 ns of slew at the fast corner against
-  0.32 ns under the kit update, which stands on the pending list after three attempts (README, Status). Its views
-  are written from the flavour-swapped database of release-1, whose ports, pins, pin order, outline, placement and
-  logic are those of the frozen database.
-- Release 1.0 is not yet made, so neither set of views is a release.
+- Both databases are signed off in release-2 (release 1.0, commit fc7415a), and their views were written in that run.
+  The ECO database differs from the frozen one by 52 threshold-voltage swaps and one added buffer on filler sites,
+  with the block routed again in detail; its ports, pins, pin order, outline, macros and the place of every frozen
+  cell are those of the frozen database (the sign-off's frozen check).
 - No chip-level trial (flat timing of two instances, a mirrored instance, the real bump map) has been run here.

@@ -631,33 +631,34 @@ eco-1):
    * - figure
      - frozen, kit's rules
      - frozen, update's rules
-     - after the ECO
+     - after the ECO (release-2)
    * - clk_core insertion delay (limit 350 ps)
      - 343.3 ps
      - 350.6 ps
-     - 345.5 ps
+     - 344.3 ps
    * - clk_core skew (limit 80 ps)
      - 73.4 ps
      - 75.1 ps
-     - 70.0 ps
+     - 69.1 ps
    * - setup WNS, slow corner
      - +15.2 ps
      - -2.5 ps
-     - +10.7 ps
+     - +10.9 ps
    * - hold WNS, fast corner
      - +4.1 ps
      - +3.4 ps
-     - +6.0 ps
+     - +5.2 ps
    * - worst slew, fast corner (limit 320 ps)
      - 316.0 ps
      - 331.0 ps
-     - 329.8 ps
+     - 255.8 ps
 
-Slew is not recovered. The 13 pins over the limit are test-enable pins of the return FIFO's gate clones, on one net
-whose slew is set by its wire, so a faster driver takes off only 1.2 ps. Splitting the net in the ECO mends it (no pin
-over 310 ps at the fast corner, run eco-3), but only with a new detailed route of the block, which has not yet come
-out clean (run eco-4). The miss stands in signoff/pending with the three attempts; the fix at its cause in the
-frozen flow (design review row 21) is barred by the freeze.
+Flavour swaps do not recover the slew: the 13 pins over the limit are test-enable pins of the return FIFO's gate
+clones, on one net whose slew is set by its wire, so a faster driver takes off only 1.2 ps (run eco-2, 329.8 ps).
+Splitting the net in step 2 mends it, and the block's new detailed route is clean when written before any extraction
+(run eco-6). In release-2 the worst pin of that net reads 255.8 ps at the fast corner, and the ECO database's
+sign-off passes. The frozen design keeps the shared net, whose fix at its cause in the frozen flow (design review row
+21) is barred by the freeze.
 
 Verification
 ------------

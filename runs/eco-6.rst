@@ -33,5 +33,7 @@ merge log has no ``Joining path`` line, so the two kept points were not joined b
 ``PASS routing, 6 of 6 items passed, 390 s`` (note: nets with a non-default rule were held to the LEF's spacing, not
 to that rule's); eco-4's database had failed the same item with 38,092 breaks. Wire length 579,880 um.
 
-Not yet run: the ECO's own checks and the rest of its sign-off (drc, lvs, electrical, slack and the others). The split therefore stays off in flow/eco.mk and the slew miss stays in
-signoff/pending.
+The ECO's own checks and the rest of its sign-off were not run on this database, whose build folder was lost with
+the machine. The split was then turned on (fc7415a), and run release-2 rebuilt the same ECO from a clean clone, with
+the same split, route and wire_ends reports, and signed it off: ``SIGNOFF PASS`` with 28 checks, and its own checks
+passed (runs/release-2.rst).

@@ -43,3 +43,5 @@ ci-11,2026-12-22,6d6eb18,27595f4,global placement (CI; beside a router run),-,-,
 eco-6,2026-12-22,6d6eb18,b92bea6 with KIT_ECO_SPLIT=1 and wire_ends.py uncommitted,split ECO with the route in its own session written before extraction (146612 patch rectangles; 0 router violations; 0 pins over 310 ps; fill and GDS pass; sign-off not run),,,,,,,0,,,,,eco-6.rst
 ci-12,2026-12-22,6d6eb18,c548d78,CI from a clean clone with pyenv on PATH (passed; 9 min 29 s),-,-,-,-,-,,,,,,,ci-12.rst
 ci-13,2026-12-22,6d6eb18,8710578,CI from a clean clone with the system Python (pytest from apt; passed; 596 s),-,-,-,-,-,,,,,,,ci-13.rst
+release-2,2026-12-22,6d6eb18,fc7415a,make signoff from a clean clone: frozen database (SIGNOFF PASS; 27 pass),+15.2,0.0,,,+4.1 (fast),,0,12784,57.07,89177,21.52,release-2.rst
+release-2-eco,2026-12-22,6d6eb18,fc7415a,make signoff from a clean clone: kit-update ECO database with the split (SIGNOFF PASS; 28 pass),+10.9 (update),0.0,,,+5.2 (fast; update),,0,12784,57.07,89178,21.57,release-2.rst

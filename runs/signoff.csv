@@ -14,16 +14,16 @@ compositor,synth_cells,80038
 compositor,timed_endpoints,57056
 compositor,wire_length_um,579808
 compositor_eco,bench_line_cycles,2048
-compositor_eco,cell_area_um2,12784.3
+compositor_eco,cell_area_um2,12784.4
 compositor_eco,core_area_um2,52348
 compositor_eco,die_area_um2,54462.5
 compositor_eco,excepted_endpoints,1292
 compositor_eco,exceptions,5
-compositor_eco,hold_slack_ns,0.006007
+compositor_eco,hold_slack_ns,0.005156
 compositor_eco,max_delays_ns,10.909
 compositor_eco,period_ns,0.909
-compositor_eco,power_mw,112.62
-compositor_eco,setup_slack_ns,0.010719
+compositor_eco,power_mw,112.622
+compositor_eco,setup_slack_ns,0.010895
 compositor_eco,synth_cells,80038
 compositor_eco,timed_endpoints,57056
-compositor_eco,wire_length_um,579808
+compositor_eco,wire_length_um,579881
