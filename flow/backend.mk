@@ -36,7 +36,7 @@ FLOW_FINISH_INPUTS = --after eco --sections FINISHING
 # placed database already in FLOW_BUILD, as a copy of another build folder needs.
 FLOW_PLACED ?= place
 
-.PHONY: cts global-route route eco finish route-picture routed-timing clock-tree-arrivals clock-tree-check clock-tree-check-selftest
+.PHONY: cts global-route route eco finish route-picture eco-route-picture routed-timing clock-tree-arrivals clock-tree-check clock-tree-check-selftest
 
 # STAGES
 cts: $(FLOW_PLACED)
@@ -123,10 +123,17 @@ clock-tree-check-selftest: clock-tree-arrivals
 
 # PICTURE
 # The routed picture is committed under runs/pictures, drawn from the final GDS.
+ROUTE_PICTURE_GDS ?= $(FLOW_BUILD)/6_final.gds
+ROUTE_PICTURE_OUT ?= $(FLOW_ROOT)/runs/pictures/compositor_route.png
 route-picture:
-	mkdir -p $(FLOW_ROOT)/runs/pictures
-	QT_QPA_PLATFORM=offscreen klayout -zz -r $(FLOW_DIR)/scripts/route_picture.py -rd gds=$(FLOW_BUILD)/6_final.gds \
-	  -rd out=$(FLOW_ROOT)/runs/pictures/compositor_route.png
+	mkdir -p $(dir $(ROUTE_PICTURE_OUT))
+	QT_QPA_PLATFORM=offscreen klayout -zz -r $(FLOW_DIR)/scripts/route_picture.py -rd gds=$(ROUTE_PICTURE_GDS) \
+	  -rd out=$(ROUTE_PICTURE_OUT)
+
+# The kit-update ECO's routed database, drawn the same way.
+eco-route-picture:
+	$(MAKE) route-picture ROUTE_PICTURE_GDS=$(ECO_BUILD)/6_final.gds \
+	  ROUTE_PICTURE_OUT=$(FLOW_ROOT)/runs/pictures/compositor_eco_route.png
 
 # ROUTED TIMING
 # The flow's own view of setup and hold on the routed database, one corner a session. The sign-off run judges them.
