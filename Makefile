@@ -16,6 +16,7 @@ include checks/checks.mk
 include flow/kitupdate.mk
 include flow/whatif.mk
 include flow/eco.mk
+include flow/facts.mk
 # The hand-off reads the ECO build folder named in eco.mk.
 include flow/handoff.mk
 
@@ -60,6 +61,7 @@ signoff: finish
 	$(MAKE) -k -j 2 signoff-run kit-eco-finish || status=1; \
 	$(MAKE) -k -j 2 signoff-eco-run signoff-own-checks kit-eco-checks || status=1; \
 	$(MAKE) -k handoff || status=1; \
+	$(MAKE) -k impl-facts impl-facts-eco || status=1; \
 	exit $$status
 
 signoff-run:

@@ -46,3 +46,4 @@ ci-13,2026-12-22,6d6eb18,8710578,CI from a clean clone with the system Python (p
 release-2,2026-12-22,6d6eb18,fc7415a,make signoff from a clean clone: frozen database (SIGNOFF PASS; 27 pass),+15.2,0.0,,,+4.1 (fast),,0,12784,57.07,89177,21.52,release-2.rst
 release-2-eco,2026-12-22,6d6eb18,fc7415a,make signoff from a clean clone: kit-update ECO database with the split (SIGNOFF PASS; 28 pass),+10.9 (update),0.0,,,+5.2 (fast; update),,0,12784,57.07,89178,21.57,release-2.rst
 ci-14,2026-12-22,6d6eb18,eb15bee,CI from a clean clone after release-2 (passed; 578 s),-,-,-,-,-,,,,,,,ci-14.rst
+facts-1,2026-12-22,6d6eb18,fc7415a,implementation facts of release-2's frozen and ECO databases (make impl-facts),-,-,-,-,-,,,12784,,89177,,facts-1.rst
