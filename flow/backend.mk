@@ -25,8 +25,11 @@ endef
 
 # STAGE INPUTS
 FLOW_CTS_INPUTS = --after place --sections "CLOCK TREE" --files $(FLOW_DIR)/constraints/compositor.sdc \
-  $(FLOW_DIR)/scripts/cts_trunk.tcl $(FLOW_DIR)/scripts/cts_post.tcl --text "$(FLOW_DONT_USE)" "$(FLOW_ORFS_ARGS)"
-FLOW_GLOBAL_ROUTE_INPUTS = --after cts --sections ROUTING --files $(FLOW_DIR)/scripts/route_layers.tcl
+  $(FLOW_DIR)/scripts/cts_trunk.tcl $(FLOW_DIR)/scripts/cts_post.tcl $(FLOW_DIR)/scripts/clock_common.tcl --text "$(FLOW_DONT_USE)" "$(FLOW_ORFS_ARGS)"
+FLOW_GLOBAL_ROUTE_INPUTS = --after cts --sections ROUTING --files $(FLOW_DIR)/scripts/route_layers.tcl \
+  $(FLOW_DIR)/scripts/grt_post.tcl $(FLOW_DIR)/scripts/clock_common.tcl $(FLOW_DIR)/scripts/scan_restitch.tcl \
+  $(FLOW_DIR)/scripts/scan_common.tcl \
+  $(FLOW_DIR)/constraints/compositor.sdc
 FLOW_ROUTE_INPUTS = --after global_route --sections ROUTING
 FLOW_ECO_INPUTS = --after route --sections ECO --files $(FLOW_DIR)/constraints/compositor.sdc $(FLOW_DIR)/scripts/eco_hold.tcl \
   $(FLOW_DIR)/scripts/eco_apply.tcl

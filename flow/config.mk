@@ -83,6 +83,9 @@ export CLOCK_TRUNK_SPACING = M6 0.064 M7 0.064
 export CLOCK_TAP_CELL = BUFx16f_ASAP7_75t_SL
 export CLOCK_GATE_CELL = ICGx5_ASAP7_75t_L
 export CLOCK_GATE_LOADS = 16
+export CLOCK_ENABLE_CELL = BUFx4f_ASAP7_75t_L
+export CLOCK_ENABLE_LOADS = 8
+export CLOCK_ENABLE_SPAN = 40
 export CLOCK_LEAF_CELL = BUFx12_ASAP7_75t_SL
 export CLOCK_LEAF_LOADS = 20
 export CLOCK_BRANCH_CELL = BUFx16f_ASAP7_75t_SL
@@ -107,6 +110,9 @@ export HOLD_SLACK_MARGIN = 10
 # Filler cells go in after detailed routing, so decap cells, whose shapes can break spacing to routed wires, are
 # left out.
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_layers.tcl
+# The post hook balances the tree again, stitches the chains again and then repairs, so the stock repair is skipped.
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/grt_post.tcl
+export SKIP_INCREMENTAL_REPAIR = 1
 export GLOBAL_ROUTE_SLEW_MARGIN = 30
 # Hold is repaired at global route with the same 10 ps of margin as after the tree. Run backend-1's routed hold came
 # out up to 34 ps below the global-route estimate, but a larger margin is out of reach for the repair: 35 ps left
@@ -117,8 +123,9 @@ export FILL_CELLS = FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R 
 
 # ECO
 # The hold ECO on the routed database swaps threshold-voltage flavours along each endpoint's worst hold path until
-# it has this much hold slack at every corner, keeping at least the setup margin on every path it slows.
-export ECO_HOLD_MARGIN_PS = 4
+# it has this much hold slack at every corner, keeping at least the setup margin on every path it slows. Hold inside
+# the block has read 4 to 6 ps worse in flat chip timing, and the sign-off read up to 0.2 ps less than the ECO.
+export ECO_HOLD_MARGIN_PS = 6
 export ECO_SETUP_MARGIN_PS = 2
 
 # FINISHING

@@ -1,68 +1,10 @@
 # AFTER THE LOCAL TREES
 # The local trees are balanced against each other at the taps, the constraints are read again with the tree in place,
-# the SRAM clock pins are hung on the register trees, and timing is then repaired with the HB delay cells free.
+# the SRAM clock pins are hung on the register trees, and setup is then repaired with the HB delay cells free. Hold
+# waits for global route, where the scan chains are stitched again from the balanced tree's arrivals.
+source $::env(FLOW_SCRIPTS)/clock_common.tcl
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
-
-# The latest arrival of the clock's rising edge, at the slowest corner loaded
-proc arrival_ps {iterm} {
-  set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-  set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
-  if {$path eq "NULL"} {
-    error "cts_post.tcl: no clock arrival at [get_full_name $pin]"
-  }
-  return [sta::time_sta_ui [$path arrival]]
-}
-
-proc output_of {inst} {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return ""
-}
-
-proc driver_of {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  error "cts_post.tcl: net [$net getName] has no driver"
-}
-
-# Register clock pins below a net, through buffers
-proc register_pins {net} {
-  set pins {}
-  set frontier [list $net]
-  while {[llength $frontier]} {
-    set next {}
-    foreach net $frontier {
-      foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} {
-          continue
-        }
-        set inst [$iterm getInst]
-        set master [$inst getMaster]
-        if {[$master isBlock]} {
-          continue
-        }
-        if {[$master isSequential]} {
-          lappend pins $iterm
-        } elseif {[set output [output_of $inst]] ne "" && [$output getNet] ne "NULL"} {
-          lappend next [$output getNet]
-        }
-      }
-    }
-    set frontier $next
-  }
-  return $pins
-}
-
-proc mean {values} {
-  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
-}
 
 # TRUNK HELD IN PLACE
 # The trunk and taps were legalized with the tree. They are fixed now, so that later legalization leaves the H where
@@ -87,49 +29,6 @@ foreach tap [lsearch -all -inline -regexp $trunk_cells {^clock_tap_[a-z]+_[a-z]+
   dict lappend roots clk_core [[output_of [$block findInst $tap]] getNet]
 }
 
-# Branches below a root: each clock gate, moved as its clock pin, and each leaf net's free registers, moved together
-proc branches_below {root clock} {
-  set branches {}
-  set frontier [list $root]
-  while {[llength $frontier]} {
-    set next {}
-    foreach net $frontier {
-      set free {}
-      foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} {
-          continue
-        }
-        set inst [$iterm getInst]
-        set master [$inst getMaster]
-        if {[$master isBlock]} {
-          continue
-        }
-        if {[string match ICG* [$master getName]]} {
-          dict set branches [$inst getName] [list $clock [list $iterm] [register_pins [[$inst findITerm GCLK] getNet]]]
-        } elseif {[$master isSequential]} {
-          lappend free $iterm
-        } elseif {[set output [output_of $inst]] ne "" && [$output getNet] ne "NULL"} {
-          lappend next [$output getNet]
-        }
-      }
-      # A leaf buffer that drives only free registers is delayed at its input, so that the delay buffers never
-      # drive the registers themselves.
-      if {![llength $free]} {
-        continue
-      }
-      set moved $free
-      if {$net ne $root && [llength $free] == [llength [$net getITerms]] - 1} {
-        set driver [[driver_of $net] getInst]
-        if {[string match BUF* [[$driver getMaster] getName]]} {
-          set moved [list [$driver findITerm A]]
-        }
-      }
-      dict set branches "leaf [$net getName]" [list $clock $moved $free]
-    }
-    set frontier $next
-  }
-  return $branches
-}
 
 set branches {}
 dict for {clock nets} $roots {
@@ -279,12 +178,10 @@ read_sdc $::env(FLOW_SDC_FILE)
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 
+
 # SRAM CLOCKS
 # Each SRAM clock pin gets its own buffer beside the pin, fed from the ungated point of its register tree whose
-# arrival lies closest to CLOCK_SRAM_LEAD ahead of the mean arrival at the registers that drive the SRAM's inputs.
-# The early clock covers most of the SRAM's derated hold time. A second pass corrects the first pick with the delay
-# that the new buffer and its wire actually add.
-set lead $::env(CLOCK_SRAM_LEAD)
+# arrival lies closest to its target. The early clock covers part of the SRAM's derated hold time.
 set first_guess 30.0 ;# ps that the SRAM's own buffer adds, until measured
 set sram_master [[ord::get_db] findMaster fakeram_256x128]
 set buffer_master [[ord::get_db] findMaster $::env(CLOCK_SRAM_CELL)]
@@ -294,127 +191,9 @@ foreach inst [$block getInsts] {
     lappend srams $inst
   }
 }
-
-proc input_register_pins {sram} {
-  set inputs {}
-  foreach iterm [$sram getITerms] {
-    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
-      lappend inputs [get_pins [$sram getName]/[[$iterm getMTerm] getName]]
-    }
-  }
-  set pins {}
-  foreach cell [get_fanin -to $inputs -startpoints_only -only_cells] {
-    set inst [sta::sta_to_db_inst $cell]
-    if {$inst ne "NULL" && [[$inst getMaster] isSequential] && ![[$inst getMaster] isBlock]} {
-      lappend pins [$inst findITerm CLK]
-    }
-  }
-  return $pins
-}
-
-# Buffer outputs from the registers up to the tap, above any clock gate
-proc ungated_points {register_pins} {
-  set points {}
-  set seen {}
-  foreach pin $register_pins {
-    set net [$pin getNet]
-    while {$net ne "NULL" && ![dict exists $seen [$net getName]]} {
-      dict set seen [$net getName] 1
-      set driver ""
-      foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-          set driver $iterm
-        }
-      }
-      if {$driver eq ""} {
-        break
-      }
-      set inst [$driver getInst]
-      set master [[$inst getMaster] getName]
-      if {[string match ICG* $master]} {
-        set points {}
-        set net [[$inst findITerm CLK] getNet]
-        continue
-      }
-      if {![string match BUF* $master]} {
-        break
-      }
-      lappend points $driver
-      if {[string match clock_tap_* [$inst getName]]} {
-        break
-      }
-      set net [[$inst findITerm A] getNet]
-    }
-  }
-  return [lsort -unique $points]
-}
-
-
-proc distance {pin point} {
-  set a [$pin getBBox]
-  set b [[$point getInst] getBBox]
-  return [expr {(abs([$a xMin] - [$b xMin]) + abs([$a yMin] - [$b yMin])) / double([[ord::get_db_block] getDbUnitsPerMicron])}]
-}
-
-# The delay from the feeding point to the SRAM pin (the feed wire, the new buffer and its wire) is modelled as
-# base + slope * distance and fitted again after each pass to what was measured.
-proc fit {samples} {
-  set count [llength $samples]
-  set mean_d [mean [lmap sample $samples {lindex $sample 0}]]
-  set mean_a [mean [lmap sample $samples {lindex $sample 1}]]
-  set covariance 0.0
-  set variance 0.0
-  foreach sample $samples {
-    lassign $sample d a
-    set covariance [expr {$covariance + ($d - $mean_d) * ($a - $mean_a)}]
-    set variance [expr {$variance + ($d - $mean_d) ** 2}]
-  }
-  set slope [expr {$variance > 1.0 ? max(0.0, $covariance / $variance) : 0.0}]
-  return [list [expr {$mean_a - $slope * $mean_d}] $slope]
-}
-
-proc best_point {candidates pin target model} {
-  lassign $model base slope
-  set best ""
-  foreach {point arrival} $candidates {
-    set off [expr {abs($arrival + $base + $slope * [distance $pin $point] - $target)}]
-    if {$best eq "" || $off < $best_off} {
-      set best $point
-      set best_off $off
-    }
-  }
-  return $best
-}
-
-# Arrivals are all read before anything is changed, since every change leaves the timing stale. Points beyond
-# CLOCK_SRAM_REACH of the SRAM clock pin are left out, unless fewer than three are within it.
 sta::worst_slack_cmd max
-set plans {}
-foreach sram $srams {
-  set registers [input_register_pins $sram]
-  if {![llength $registers]} {
-    error "cts_post.tcl: no register drives the inputs of [$sram getName]"
-  }
-  set points {}
-  foreach register $registers {
-    lappend points {*}[ungated_points [list $register]]
-  }
-  set clock_pin [$sram findITerm clk]
-  set points [lsort -real -index 1 [lmap point [lsort -unique $points] {list $point [distance $clock_pin $point]}]]
-  if {![llength $points]} {
-    error "cts_post.tcl: no ungated clock point above the registers of [$sram getName]"
-  }
-  set near [lmap entry $points {expr {[lindex $entry 1] <= $::env(CLOCK_SRAM_REACH) ? [lindex $entry 0] : [continue]}}]
-  if {[llength $near] < 3} {
-    set near [lmap entry [lrange $points 0 9] {lindex $entry 0}]
-  }
-  set candidates {}
-  foreach point $near {
-    lappend candidates $point [arrival_ps $point]
-  }
-  set register_mean [mean [lmap pin $registers {arrival_ps $pin}]]
-  lappend plans [list $sram $registers $candidates [expr {$register_mean - $lead}]]
-}
+set earliest [earliest_register_ps clk_core]
+set plans [sram_clock_plans $srams $::env(CLOCK_SRAM_LEAD) $earliest]
 
 set model [list $first_guess 0.5]
 set buffers {}
@@ -443,40 +222,12 @@ foreach plan $plans {
 }
 detailed_placement
 estimate_parasitics -placement
+tune_sram_feeds $plans $buffers {estimate_parasitics -placement}
+tune_sram_flavours $plans $buffers {estimate_parasitics -placement}
+check_sram_clocks $plans $earliest 0
 
-set samples {}
-foreach pass {1 2 3} {
-  sta::worst_slack_cmd max
-  foreach plan $plans buffer $buffers {
-    set sram [lindex $plan 0]
-    set feed [driver_of [[$buffer findITerm A] getNet]]
-    lappend samples [list [distance [$sram findITerm clk] $feed] \
-      [expr {[arrival_ps [$sram findITerm clk]] - [arrival_ps $feed]}]]
-  }
-  set model [fit $samples]
-  puts [format "SRAM clock, pass %d: %.1f ps + %.2f ps/um from the feeding point" $pass {*}$model]
-  foreach plan $plans buffer $buffers {
-    lassign $plan sram registers candidates target
-    set input [$buffer findITerm A]
-    set net [[best_point $candidates [$sram findITerm clk] $target $model] getNet]
-    if {$net ne [$input getNet]} {
-      $input disconnect
-      $input connect $net
-    }
-  }
-  estimate_parasitics -placement
-}
-sta::worst_slack_cmd max
-foreach plan $plans {
-  lassign $plan sram registers
-  set register_mean [mean [lmap pin $registers {arrival_ps $pin}]]
-  set arrival [arrival_ps [$sram findITerm clk]]
-  puts [format "SRAM clock: %s at %.1f ps, %.1f ps ahead of its %d input registers" [$sram getName] $arrival \
-    [expr {$register_mean - $arrival}] [llength $registers]]
-}
-
-# TIMING REPAIR
-repair_timing_helper
+# SETUP REPAIR
+repair_timing_helper -setup
 detailed_placement
 check_placement -verbose
 global_connect

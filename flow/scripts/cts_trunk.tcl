@@ -137,6 +137,7 @@ proc place_at {inst x y} {
 set gate_loads $::env(CLOCK_GATE_LOADS)
 set clone_count 0
 set split_gates 0
+set clone_groups {}
 foreach gate [$block getInsts] {
   if {![string match ICG* [[$gate getMaster] getName]]} {
     continue
@@ -150,6 +151,7 @@ foreach gate [$block getInsts] {
   }
   incr split_gates
   set index 0
+  set clones {}
   foreach group [lrange $groups 1 end] {
     set name "[$gate getName]_clone_[incr index]"
     set clone [odb::dbInst_create $block [$gate getMaster] $name]
@@ -166,9 +168,43 @@ foreach gate [$block getInsts] {
       $iterm connect $net
     }
     incr clone_count
+    lappend clones $clone
   }
+  lappend clone_groups $gate $clones
 }
 puts "Clock gates: $split_gates gates split into $clone_count more clones of at most $gate_loads registers each"
+
+# CLONE ENABLES
+# A split gate and its clones take their enable and test enable through buffers of their own, one for each group of
+# nearby clones. On the shared scan enable tree, 13 clones of one gate routed to 316 ps of slew at the fast corner
+# while global route had estimated 90 ps less (release 1.0).
+set enable_master [$db findMaster $::env(CLOCK_ENABLE_CELL)]
+set enable_count 0
+foreach {gate clones} $clone_groups {
+  foreach pin {ENA SE} {
+    set feed [[$gate findITerm $pin] getNet]
+    if {$feed eq "NULL"} {
+      continue
+    }
+    set pins [lmap inst [concat [list $gate] $clones] {$inst findITerm $pin}]
+    set index 0
+    foreach group [split_by_location $pins $::env(CLOCK_ENABLE_LOADS) $::env(CLOCK_ENABLE_SPAN)] {
+      set name "[$gate getName]_[string tolower $pin]_[incr index]"
+      set buffer [odb::dbInst_create $block $enable_master $name]
+      $buffer setSourceType TIMING
+      place_at $buffer {*}[mean_location $group]
+      set net [odb::dbNet_create $block "${name}_out"]
+      [$buffer findITerm A] connect $feed
+      [$buffer findITerm Y] connect $net
+      foreach iterm $group {
+        $iterm disconnect
+        $iterm connect $net
+      }
+      incr enable_count
+    }
+  }
+}
+puts "Clock gates: $enable_count enable and test enable buffers for [expr {[llength $clone_groups] / 2}] split gates"
 
 # SINKS BY QUADRANT
 # A lane's sinks go to the half that holds its SRAMs, and other sinks go by their x. A clock gate counts as many
@@ -350,6 +386,14 @@ foreach iterm $noc_sinks {
 }
 lappend tap_nets [$noc_net getName]
 puts [format "Clock trunk: clk_noc root at (%.2f, %.2f) with %d sinks" $noc_x $noc_y [llength $noc_sinks]]
+
+# TAP NETS
+# Each north tap drives seven or eight split buffers over about 190 um, and its farthest splits were 55 ps behind the
+# tap's output on the routed tree of release 1.0, which set the insertion delay. The tap nets take the trunk's wider
+# rule, which halves the resistance of their M6 wires.
+foreach name $tap_nets {
+  assign_ndr -ndr clock_trunk -net $name
+}
 
 # CLOCK GATE SIZE
 # Each gate is resized to CLOCK_GATE_CELL, because an ICGx1 is slow with a group of registers as its load.

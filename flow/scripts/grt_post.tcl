@@ -1,0 +1,206 @@
+# AFTER GLOBAL ROUTE
+# The tree was balanced on placement estimates, which model every clock wire on M5. Here the branches are balanced
+# again and the SRAM feeds picked again on global-route parasitics, the scan chains are stitched again from those
+# arrivals, and only then are slew, setup and hold repaired. The stock repair after global route is skipped, so that
+# none of it runs on the old chains.
+source $::env(FLOW_SCRIPTS)/clock_common.tcl
+set block [ord::get_db_block]
+set refresh {
+  detailed_placement
+  global_route -end_incremental
+  global_route -start_incremental
+  estimate_parasitics -global_routing
+}
+
+global_route -start_incremental
+set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
+
+# BRANCHES
+set trunk_cells [lsearch -all -inline -regexp [lmap inst [$block getInsts] {$inst getName}] {^clock_(trunk|htree|tap)_}]
+set roots [dict create clk_noc [list [[output_of [$block findInst clock_noc_root]] getNet]]]
+foreach tap [lsearch -all -inline -regexp $trunk_cells {^clock_tap_[a-z]+_[a-z]+$}] {
+  dict lappend roots clk_core [[output_of [$block findInst $tap]] getNet]
+}
+set branches {}
+dict for {clock nets} $roots {
+  foreach root $nets {
+    set branches [dict merge $branches [branches_below $root $clock]]
+  }
+}
+
+# Delay cells of a branch, from the root side, found above the pins that the balance moves
+proc delay_chain {moved} {
+  set chain {}
+  set net [[lindex $moved 0] getNet]
+  while {1} {
+    set driver [[driver_of $net] getInst]
+    if {![string match clock_delay_* [$driver getName]]} {
+      break
+    }
+    set chain [linsert $chain 0 $driver]
+    set net [[$driver findITerm A] getNet]
+  }
+  return $chain
+}
+
+# BRANCH BALANCE
+# A clock's target is the latest branch that has no delay cell, since only delay cells can be taken off. Later
+# branches lose delay cells and earlier ones gain them, one step's worth for each whole step of difference. A
+# branch that lost cells gains none afterwards.
+set step $::env(CLOCK_DELAY_STEP)
+set delay_master [[ord::get_db] findMaster $::env(CLOCK_DELAY_CELL)]
+set serial 0
+set added_total 0
+set removed_total 0
+set trimmed {}
+set changes {}
+for {set round 1} {$round <= 4} {incr round} {
+  sta::worst_slack_cmd max
+  set means {}
+  dict for {name branch} $branches {
+    lassign $branch clock moved pins
+    if {[llength $pins]} {
+      dict set means $name [mean [lmap pin $pins {arrival_ps $pin}]]
+    }
+  }
+  if {[dict size $changes]} {
+    set gained 0.0
+    set count 0
+    dict for {name change} $changes {
+      set gained [expr {$gained + [dict get $means $name] - [dict get $before $name]}]
+      incr count $change
+    }
+    if {$count != 0 && $gained / $count > 5.0} {
+      set step [expr {$gained / $count}]
+    }
+  }
+  set target {}
+  foreach clock [dict keys $roots] {
+    set free_means {}
+    set clock_means {}
+    dict for {name mean_ps} $means {
+      lassign [dict get $branches $name] branch_clock moved
+      if {$branch_clock ne $clock} {
+        continue
+      }
+      lappend clock_means $mean_ps
+      if {![llength [delay_chain $moved]]} {
+        lappend free_means $mean_ps
+      }
+    }
+    dict set target $clock [tcl::mathfunc::max {*}[expr {[llength $free_means] ? $free_means : $clock_means}]]
+    puts [format "Branch balance on global route, round %d, %s: %d branches, means from %.1f to %.1f ps, target %.1f ps, step %.1f ps" \
+      $round $clock [llength $clock_means] [tcl::mathfunc::min {*}$clock_means] [tcl::mathfunc::max {*}$clock_means] \
+      [dict get $target $clock] $step]
+  }
+  if {$round == 4} {
+    break
+  }
+
+  set before $means
+  set changes {}
+  dict for {name mean_ps} $means {
+    lassign [dict get $branches $name] clock moved
+    set difference [expr {$mean_ps - [dict get $target $clock]}]
+    set chain [delay_chain $moved]
+    if {$difference > 0.5 * $step && [llength $chain]} {
+      set count [expr {min([llength $chain], max(1, int(round($difference / $step))))}]
+      foreach delay [lrange $chain end-[expr {$count - 1}] end] {
+        set feed [[$delay findITerm A] getNet]
+        set out [[$delay findITerm Y] getNet]
+        foreach pin [lmap iterm [$out getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] {
+          $pin disconnect
+          $pin connect $feed
+        }
+        odb::dbInst_destroy $delay
+        odb::dbNet_destroy $out
+      }
+      dict set changes $name [expr {-$count}]
+      dict set trimmed $name 1
+      incr removed_total $count
+    } elseif {$difference < -$step && ![dict exists $trimmed $name]} {
+      set count [expr {int(floor(-$difference / $step))}]
+      set feed [[lindex $moved 0] getNet]
+      set box [[[lindex $moved 0] getInst] getBBox]
+      for {set index 0} {$index < $count} {incr index} {
+        while {[$block findInst "clock_delay_[incr serial]"] ne "NULL"} {}
+        set delay [odb::dbInst_create $block $delay_master "clock_delay_$serial"]
+        $delay setLocation [$box xMin] [$box yMin]
+        $delay setPlacementStatus PLACED
+        $delay setSourceType TIMING
+        set net [odb::dbNet_create $block "clock_delay_${serial}_out"]
+        $net setSigType CLOCK
+        [$delay findITerm A] connect $feed
+        [$delay findITerm Y] connect $net
+        set feed $net
+      }
+      foreach pin $moved {
+        $pin disconnect
+        $pin connect $feed
+      }
+      dict set changes $name $count
+      incr added_total $count
+    }
+  }
+  puts "Branch balance on global route, round $round: [dict size $changes] branches changed"
+  if {![dict size $changes]} {
+    break
+  }
+  eval $refresh
+}
+puts "Branch balance on global route: $added_total delay cells added and $removed_total taken off, [llength [lsearch -all [lmap inst [$block getInsts] {$inst getName}] clock_delay_*]] in the tree"
+
+# CONSTRAINTS WITH THE BALANCED TREE
+set ::clock_tree_built 1
+sta::clear_sta
+read_sdc $::env(FLOW_SDC_FILE)
+set_dont_use $::env(DONT_USE_CELLS)
+set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
+
+# SRAM FEEDS
+# Each SRAM keeps the buffer placed after the tree, and its feeding point is picked again.
+set sram_master [[ord::get_db] findMaster fakeram_256x128]
+set srams {}
+set buffers {}
+foreach inst [$block getInsts] {
+  if {[$inst getMaster] eq $sram_master} {
+    lappend srams $inst
+    lappend buffers [[driver_of [[$inst findITerm clk] getNet]] getInst]
+  }
+}
+sta::worst_slack_cmd max
+set earliest [earliest_register_ps clk_core]
+set plans [sram_clock_plans $srams $::env(CLOCK_SRAM_LEAD) $earliest]
+tune_sram_feeds $plans $buffers $refresh
+tune_sram_flavours $plans $buffers $refresh
+check_sram_clocks $plans $earliest 1
+
+# SCAN CHAINS
+source $::env(FLOW_SCRIPTS)/scan_restitch.tcl
+
+# REPAIR
+# The resizer stops (EST-0104) on nets that the edits above marked stale, and only an estimate from placement clears
+# the mark, so one is made before the global-route estimate.
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -placement
+estimate_parasitics -global_routing
+repair_design_helper
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+repair_timing_helper
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+if {[env_var_exists_and_non_empty MAX_REPAIR_ANTENNAS_ITER_GRT]} {
+  repair_antennas -iterations $::env(MAX_REPAIR_ANTENNAS_ITER_GRT)
+  check_placement -verbose
+}
+estimate_parasitics -global_routing
+write_guides $::env(RESULTS_DIR)/route.guide
+report_worst_slack -max
+report_worst_slack -min
