@@ -25,25 +25,24 @@ ECO_HOLD_RUN = $(ECO_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/scripts/eco_hold.tcl ECO_I
 ECO_REPORTS = $(ECO_BUILD)/reports/kit_eco
 
 # Margins of the ECO's repair. Hold inside the block has read 4 to 6 ps worse in flat chip timing, so the ECO leaves
-# 5 ps at every corner; setup is repaired to 10 ps at the slow corner and no swap may leave less than 5 ps.
+# 6 ps at every corner, 1 ps above the 5 ps to be signed off; setup is repaired to 10 ps at the slow corner and no
+# swap may leave less than 5 ps.
 KIT_ECO_SETUP_TARGET_PS = 10
 KIT_ECO_SETUP_MARGIN_PS = 5
-KIT_ECO_HOLD_MARGIN_PS = 5
+KIT_ECO_HOLD_MARGIN_PS = 6
 # Clock gates whose registers arrive later than this are made SLVT (own clock-tree check limit 350 ps), and the
 # drivers of pins over this slew are made faster (limit 320 ps).
 KIT_ECO_CLOCK_LATEST_PS = 335
 KIT_ECO_SLEW_TARGET_PS = 310
-# SPLIT OF SLEW-LIMITED NETS (on)
-# A net whose pins stay over that slew after the barred cells are replaced is split: its far sinks move to a new
+# SPLIT OF SLEW-LIMITED NETS (off)
+# A net whose pins stay over that slew after the barred cells are replaced can be split: its far sinks move to a new
 # buffer of this kind, on the place of filler cells, and the block is routed again in detail from its guides in a
 # session of its own (scripts/eco_split.tcl, scripts/eco_route.tcl); short path ends that the GDS merge would join
-# are then removed (scripts/wire_ends.py). A flavour swap of the driver took off only 1.2 ps (run eco-2); the split
-# mends the slew (run eco-3). The route is written before any extraction: written after one in the same session,
-# the database lost every patch rectangle of the router's wires (probe rcx-1) and broke the technology LEF's rules
-# in 38,092 places (run eco-4). Run eco-6 routed it that way clean (0 router violations, 146,612 patch rectangles
-# kept, no pin over 310 ps), through fill and GDS, and passed the sign-off's routing item (eco6-routing). Set 0, the
-# ECO keeps the frozen wires and the fast corner's slew limit is missed on one net (worst 0.3298 ns, run eco-2).
-KIT_ECO_SPLIT = 1
+# are then removed (scripts/wire_ends.py). Release 1.0 needed it for one test-enable net of the return FIFO's clone
+# gates (run eco-6), and its detailed route rewired 36,737 nets. The frozen flow now drives every clone group's
+# enable and test enable from buffers of its own, so the ECO swaps flavours only and keeps every frozen wire. The
+# split stays here as a fallback for a database with a pin over the slew target.
+KIT_ECO_SPLIT = 0
 KIT_ECO_SPLIT_BUFFER = BUFx6f_ASAP7_75t_L
 KIT_ECO_DROUTE_END_ITER = 64
 ifeq ($(KIT_ECO_SPLIT),1)

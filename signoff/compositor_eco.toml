@@ -28,11 +28,9 @@ name = "FF"
 rcx = "build/kitupdate/rcx_patterns.rules"
 
 # FROZEN DESIGN
-# The ECO swaps threshold-voltage flavours, which share their layout, so no swapped cell moves and no pin of a cell
-# changes. The split of slew-limited nets in flow/eco.mk adds one buffer where five filler cells stood and routes the
-# block again in detail: logic allows the added buffer, the fillers it replaces are not counted as removed cells
-# (run eco-3), and the outline, the pins, their order and every macro stay as frozen, so nothing is listed under
-# except.
+# The ECO swaps threshold-voltage flavours, which share their layout, so no swapped cell moves, no pin of a cell
+# changes and no wire is routed again. The outline, the pins, their order and every macro stay as frozen, so nothing
+# is listed under except.
 [frozen]
 start = "$frozen_build/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "logic"]
@@ -45,4 +43,8 @@ max = 0
 
 [[goal]]
 figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
 max = 0
