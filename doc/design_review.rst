@@ -5,8 +5,8 @@ The plan was reviewed before design work against the requirements alone. Each ro
 concrete case, the fix now in doc/specification.rst or doc/interface.rst, and the test or run that covers it. Rows 1
 to 11 come from the first review, rows 12 to 16 from a second reading of the fixed plan, and rows 17 to 23 from a
 review of the changed clock plan (cloned gates, own trees below the taps), worked on the database of its first clock
-tree stage at placement estimates. Testbench runs are named
-as in the specification.
+tree stage at placement estimates. Rows 24 to 28 come from a reading of the release 1.1 plan against the
+requirements and the release 1.0 records. Testbench runs are named as in the specification.
 
 .. list-table::
    :header-rows: 1
@@ -197,3 +197,40 @@ as in the specification.
      - minor
      - Corrected in the specification.
      - this review
+   * - 24
+     - A fixed SRAM clock lead of 40 ps on release 1.0's routed tree puts an SRAM pin near 257 ps against
+       flip-flops up to 343.3 ps, which is 86 ps of skew against the limit of 80 ps.
+     - serious
+     - Fixed in the plan and the flow. Each SRAM clock pin aims at up to 40 ps ahead of the mean of its input
+       registers, but no earlier than 10 ps after the clock's earliest flip-flop (or the middle of the window where
+       it is narrower). The global-route hook stops when a pin lands after that mean or before that flip-flop.
+     - SRAM clock lines of the clock tree and global-route logs; SRAM leads of ``make impl-facts`` on the routed
+       database
+   * - 25
+     - The plan stated the chain order the wrong way round. A hop from a branch at 244.3 ps to one at 182.8 ps
+       (fast corner) captures before it launches and is safe, and the reverse hop is the one that needs hold cells.
+     - serious
+     - Fixed in the plan. Each chain runs from later-arriving to earlier-arriving branches, and only the hops into
+       and out of the two port-end flops, which stay near the mean arrival for port skew, may run the other way.
+     - restitch report (hops that capture later than they launch); hold cells by kind
+   * - 26
+     - A chain order taken at the tree stage goes stale once the branches are balanced again on global-route
+       parasitics (flip-flop spread 34.6 ps at the tree stage, 67.7 ps routed in release 1.0).
+     - serious
+     - Fixed in the flow. The tree stage repairs setup only. The global-route hook balances the branches again,
+       stitches the chains from those arrivals and only then repairs slew, setup and hold.
+     - global-route log; hold cells by kind on the routed database; scan shift simulation on the routed netlist
+   * - 27
+     - The slew target on the gate-clone nets cannot be judged at global route, whose estimate sat 90 ps under the
+       routed 316 ps.
+     - moderate
+     - Fixed in the plan. The targets (290 ps at the fast corner frozen, 310 ps under the kit update) are judged on
+       the routed database and on ``make kit-whatif`` of that database.
+     - sign-off electrical item; kit-update what-if on the routed frozen database
+   * - 28
+     - Replacing an xp33 cell by a wider one without routing its nets again leaves open pins while the barred count
+       reads 0.
+     - moderate
+     - Not part of release 1.1. The frozen database holds no barred cell, and the ECO's barred step stops on an xp33
+       cell instead of swapping it, as the specification says.
+     - barred-cell count on both databases

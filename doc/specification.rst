@@ -395,15 +395,20 @@ box along its longer side:
      - a clock gate (ICGx5) for up to 16 gated registers, or a leaf buffer (BUFx12) for up to 20 free registers,
        each group within 40 um (width plus height)
 
-Every clock gate of the netlist is cloned for each group of its registers, and each clone shares the gate's enable
-and test enable. So gated and free registers see the same number of stages, and no tree hangs below a gate. The 88
-gates of the netlist become 1,096 gate cells. ``clk_noc`` gets the same kind of tree from a root buffer at its pin in
+Every clock gate of the netlist is cloned for each group of its registers. So gated and free registers see the same
+number of stages, and no tree hangs below a gate. The 88 gates of the netlist become 1,096 gate cells. A gate and its
+clones take their enable and test enable through buffers of their own (BUFx4f), one for each group of up to 8 nearby
+clones within 40 um. In release 1.0 the clones shared the nets that the resizer had buffered, and 13 test-enable pins
+of one return-FIFO gate routed to 316 ps of slew at the fast corner, 4 ps under the limit, which the kit update then
+broke. ``clk_noc`` gets the same kind of tree from a root buffer at its pin in
 the centre gap, and the stock tree builder builds nothing.
 
 After the tree, each branch (a gate with its registers, or a leaf buffer with its registers) whose registers see the
 clock earlier on average than the latest branch of its clock gets delay buffers (BUFx4) in front of it, as many as fit
 whole into the difference. The first round places at most one buffer on a branch, later rounds use the step measured
-on that branch, and a branch that ends up later than the target loses its last buffer again.
+on that branch, and a branch that ends up later than the target loses its last buffer again. Placement estimates model
+every clock wire on M5, so after global route the branches are balanced once more on global-route parasitics. There
+the target is the latest branch without delay buffers, later branches lose buffers and earlier ones gain them.
 
 The plan let the stock builder grow the local trees below the taps. Its binary tree put three or four levels between
 a tap and a gate, and a tree below each gate added more, which gave 646 ps of insertion and 239 ps of skew in run
@@ -483,7 +488,15 @@ Full scan uses 16 chains, balanced by flop count. No chain mixes the two clocks,
 first stage. In run place-4 the 12,842 flops form 3 chains of 808 in the clk_noc domain (2,424 flops) and 13 chains of 801 or
 802 in the clk_core domain (10,418 flops), so a load takes 808 shift cycles, or 8.1 us at 100 MHz.
 
-Flops are swapped to SDFH and stitched by location with our own script, because scan replacement fails on ASAP7. Clock
+Flops are swapped to SDFH and stitched by location with our own script, because scan replacement fails on ASAP7.
+That first stitch only serves placement. After global route, once the clock tree has been balanced again, the chains
+are stitched afresh from the tree's arrivals. Each clock's leaf branches (a gate clone or a leaf buffer with its
+flops) are ordered along a Hilbert curve through their centroids and cut into chains of equal length, so a chain
+covers one compact region. Inside a chain the branches run from the latest mean arrival to the earliest, so that a
+shift hop launches no earlier than it captures, and inside a branch the flops follow the curve. The head and the tail
+of each chain are port registers, so they are picked within about 2 ps of the clock's mean latency at every corner,
+and only the hops into and out of them may run the other way. Hold is repaired only after this restitch. The order
+is written to the chain report and handed off with the views. Clock
 gates are ``clock_gate`` wrappers around an ICG cell with its test enable on ``scan_en``, one for each register bank
 with an enable (capture registers, write-data registers, configuration, FIFO entries, pipeline stages). The RTL keeps
 banks large, so that the netlist has tens of gates rather than hundreds, and the clock tree clones each gate for every
