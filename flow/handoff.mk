@@ -13,7 +13,7 @@ HANDOFF_ORFS = $(FLOW_BACKEND_ORFS)
 endif
 HANDOFF_DIR = $(HANDOFF_BUILD)/handoff
 HANDOFF_DB = $(HANDOFF_BUILD)/6_final.odb
-HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/compositor,.lef .v _power.v .spef .sdc _shift.sdc _pins.txt _pins.csv)
+HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/compositor,.lef .v _power.v .spef .sdc _pins.txt _pins.csv)
 HANDOFF_CORNERS = slow typical fast
 HANDOFF_LIBS = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/compositor_$(corner).lib)
 HANDOFF_TIMING_SDC = $(HANDOFF_BUILD)/objects/handoff_timing.sdc
@@ -34,8 +34,15 @@ handoff-frozen: finish
 handoff-eco: kit-eco-finish
 	$(MAKE) --no-print-directory handoff-views HANDOFF_OF=eco
 
-handoff-views: $(HANDOFF_DIR)/compositor.gds $(HANDOFF_VIEWS) $(HANDOFF_LIBS) $(HANDOFF_DIR)/compositor_scan_chains.json
+handoff-views: $(HANDOFF_DIR)/compositor.gds $(HANDOFF_VIEWS) $(HANDOFF_DIR)/compositor_shift.sdc $(HANDOFF_LIBS) \
+  $(HANDOFF_DIR)/compositor_scan_chains.json
 	@ls -l $^
+
+$(HANDOFF_DIR)/compositor_shift.sdc: $(HANDOFF_DIR)/compositor.spef $(FLOW_DIR)/scripts/handoff_shift_sdc.tcl
+	rm -f $@
+	$(HANDOFF_RUN) RUN_SCRIPT=$(FLOW_DIR)/scripts/handoff_shift_sdc.tcl RUN_LOG_NAME_STEM=handoff_shift_sdc \
+	  HANDOFF_SDC=$(FLOW_DIR)/constraints/compositor.sdc > /dev/null
+	test -s $@
 
 # The chain order as stitched after global route. The kit-update ECO swaps flavours only, so both databases share it.
 $(HANDOFF_DIR)/compositor_scan_chains.json: $(FLOW_BUILD)/reports/scan_chains.json $(HANDOFF_DB)

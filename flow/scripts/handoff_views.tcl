@@ -41,13 +41,6 @@ set ::clock_tree_built 1
 read_sdc $::env(HANDOFF_SDC)
 write_sdc -no_timestamp $directory/compositor.sdc
 
-# SHIFT MODE CONSTRAINTS
-sta::clear_sta
-read_spef $directory/compositor.spef
-set ::env(SIGNOFF_MODE) shift
-read_sdc $::env(HANDOFF_SDC)
-write_sdc -no_timestamp $directory/compositor_shift.sdc
-
 # PIN ORDER
 # Signal pins by edge, each edge in rising coordinate (west and east from the south, north and south from the west).
 # The supply pins are the M9 straps over the whole block and stand in the LEF.
