@@ -47,3 +47,5 @@ release-2,2026-12-22,6d6eb18,fc7415a,make signoff from a clean clone: frozen dat
 release-2-eco,2026-12-22,6d6eb18,fc7415a,make signoff from a clean clone: kit-update ECO database with the split (SIGNOFF PASS; 28 pass),+10.9 (update),0.0,,,+5.2 (fast; update),,0,12784,57.07,89178,21.57,release-2.rst
 ci-14,2026-12-22,6d6eb18,eb15bee,CI from a clean clone after release-2 (passed; 578 s),-,-,-,-,-,,,,,,,ci-14.rst
 facts-1,2026-12-22,6d6eb18,fc7415a,implementation facts of release-2's frozen and ECO databases (make impl-facts),-,-,-,-,-,,,12784,,89177,,facts-1.rst
+respin-1,2026-12-22,6d6eb18,b6842ca+d5c1c25,tree and global route of release 1.1 on release-2's placement; routed at 4 threads,+16.3,0.0,,,+6.4 (fast),0,0,12388,,85291,,respin-1.rst
+ci-15,2026-12-23,6d6eb18,b6de9bc,CI from a clean clone of the release 1.1 flow (passed; 670 s),-,-,-,-,-,,,,,,,ci-15.rst
