@@ -149,19 +149,24 @@ requirements and the release 1.0 records. Testbench runs are named as in the spe
      - Branches are balanced on placement estimates only. The flip-flops spread 34.6 ps at the tree stage, and in run
        backend-1 branches balanced within 28 ps spread 190 ps once routed. Leaf clock nets route on M2 to M4.
      - serious
-     - Partly fixed: the new tree has no builder trees below gates, and balancing no longer overshoots. Routed, the
-       flip-flops spread 67.7 ps (route-3). A second balance on global-route parasitics is still to come.
-     - own clock-tree check on the routed database
+     - Fixed in release 1.1. The tree has no builder trees below gates, and the global-route hook balances the
+       branches again on global-route parasitics (96 delay buffers added, 139 taken off). Routed, the flip-flops
+       spread 48.5 ps against 67.7 ps in release 1.0 (run respin-1).
+     - own clock-tree check on the routed database (respin-1, release-3)
    * - 19
      - Four of the twelve SRAM clock pins arrive after their own input registers (lead -15.2 ps) instead of 40 ps
        ahead, because within 60 um of those pins only points at about 300 ps exist and the SRAM's own buffer adds
        54 ps.
      - serious
-     - Not fixed. Feeding each SRAM pin from a split or tap output with a 30 to 50 ps window was tried: even the
-       tap outputs gave leads of 20.9 to 41.0 ps, three under 30, because the SRAM's own buffer and its long feed
-       wire take 120 to 150 ps (run cts-4). The post hook does not check the window, and the SRAM inputs keep
-       their hold buffers.
-     - SRAM clock lines of the clock-tree log; own clock-tree check (SRAM rows)
+     - Fixed in release 1.1 within the bounds of row 24. Measured on release 1.0's databases, no SRAM pin arrived
+       after the mean of its input registers, but four arrived before the earliest flip-flop, and no HB cell sat
+       on an SRAM input (run facts-1). The feeds are now picked again on global-route parasitics, each SRAM tries
+       its next best points until within 3 ps of its target, and its buffer's flavour trims the rest. All twelve
+       landed within 1.9 ps of target there, and the routed pins arrive at 294.4 to 305.3 ps, after the earliest
+       flip-flop at 284.6 ps (run respin-1). Feeding from split or tap outputs was tried earlier and gave leads of
+       20.9 to 41.0 ps with long feed wires (run cts-4).
+     - SRAM clock lines of the tree and global-route logs; own clock-tree check (SRAM rows); SRAM leads of
+       ``make impl-facts``
    * - 20
      - The kit-update ECO swaps cells and repairs data paths only, so nothing brings the clock back inside its limits
        once the wires are heavier (insertion 365.1 to 373.7 ps, estimated). No tree cell is barred by the update (the
@@ -181,16 +186,21 @@ requirements and the release 1.0 records. Testbench runs are named as in the spe
        19 far sinks to a new BUFx6f where filler cells stood) and routes the block again in detail in a session that
        writes before it extracts (eco-6); the first such route, written after an extraction, broke the technology's
        rules (eco-4). In release-2 the ECO database's sign-off passes, electrical included, with the worst SE pin at
-       255.8 ps at the fast corner. The frozen design keeps the shared net.
-     - sign-off electrical and slack (gating) items; ECO sign-off electrical and routing (release-2)
+       255.8 ps at the fast corner. In release 1.1 every clone group's enable and test enable is driven by buffers of
+       its own in the frozen flow (724 BUFx4f). The routed database's worst slew at the fast corner is then 273.5 ps,
+       288.3 ps under the update (``make kit-whatif``, run respin-1), so the kit-update ECO swaps flavours only and
+       its split stays off.
+     - sign-off electrical and slack (gating) items; kit-update what-if; ECO sign-off's frozen item with the goal
+       nets_rerouted = 0 (release-3)
    * - 22
      - Chains stitched by location cross branches whose arrivals differ by up to 37 ps at the fast corner, so hold
        repair put 5,050 HB cells on the tree-stage database, 3,715 of them only on scan inputs, and a 35 ps margin at
        global route asks for more.
      - moderate
-     - Not fixed. Routed, 4,358 of the 5,567 hold (HB) cells feed scan inputs only (route-3), so restitching after
-       the tree by clock group, from later to earlier branches, is still worth doing. Hold passes at every corner.
-     - count of hold cells at scan inputs; sign-off hold at the fast corner; scan shift simulation
+     - Fixed in release 1.1. Hold is no longer repaired after the tree. After the second balance the chains are
+       stitched again from global-route arrivals (rows 25 and 26), and hold repair then added 1,104 HB cells, 107 of
+       them on scan inputs only, against 5,567 and 4,373 in release 1.0 (runs facts-1 and respin-1).
+     - hold cells by kind (``make impl-facts``); sign-off hold at the fast corner; scan shift simulation
    * - 23
      - The specification still called the clock buffers LVT and counted 86 gates and 1,094 gate cells; the netlist
        has 88 gates and 1,096 gate cells, and 1,347 delay buffers stay after balancing.

@@ -443,17 +443,21 @@ arrived by 303.9 ps, and split nets of up to 159 um left 0.34 ns of slew at thre
 branch and split groups came from that run (cts-2). Routed in run signoff-4, the latest register arrives at
 343.3 ps and the skew is 73.4 ps at the slow corner, and the ``clk_noc`` port skew is at most 10.5 ps. Skew is at most 80 ps over all sinks, SRAM
 clock pins included. The SRAMs have only a typical view, with a 50 ps hold time and a 10% derate at every corner. We
-hang their clock pins on the register tree at a point about 40 ps ahead of their input registers, which spends half of
-the skew budget, so the flip-flops' own spread is held to 40 ps. The offset covers most of the derated 55 ps hold time
-and leaves few hold buffers on the SRAM inputs. On the routed tree the leads are smaller than that, because the points
-within reach of the SRAM pins lie low in the tree; feeding the pins from split-level points was tried and put aside
-(run cts-4).
+hang their clock pins on the register tree, each through a buffer of its own, at a point up to 40 ps ahead of the
+mean of its input registers but never before the clock's earliest flip-flop, where an SRAM pin would widen the skew.
+The target keeps 10 ps from that bound, or half the window where the window is narrower. The feed is picked on
+placement estimates after the tree and again on global-route parasitics, and the flavour of the SRAM's buffer trims
+the last few picoseconds. The global-route hook stops if a pin lands outside the bounds. In release 1.0 four SRAM pins
+arrived before the earliest flip-flop and set the skew (run facts-1); feeding the pins from split-level points was
+tried and put aside (run cts-4).
 
 On route-3 the west-north tap's registers arrive 15 to 20 ps after the other taps' and set both the insertion delay
 (343.3 ps) and the skew (73.4 ps). Each north tap drives seven or eight split buffers over about 190 um, and the split
 inputs there arrive 29 ps later on average than in the south, where a tap drives four over about 125 um (run cts-3).
 Dividing the north taps into groups at the centres of their splits raised the balance target by 27 ps at the tree
-stage, so the tree is kept as it is. The kit update adds 7.3 ps of insertion and 1.7 ps of skew, which the ECO takes
+stage and was dropped. Since release 1.1 the tap nets take the trunk's wider rule, and the second balance on
+global-route parasitics spreads the registers less. Routed in run respin-1, the west-north tap's flip-flops average
+311.6 ps against 304.9 to 312.8 ps at the other taps, the latest arrives at 333.1 ps and the skew is 48.5 ps. The kit update adds 7.3 ps of insertion and 1.7 ps of skew, which the ECO takes
 back by making the clock gates of the latest branches SLVT (Kit update ECO below).
 
 
@@ -585,10 +589,11 @@ the kit's.
 
 The frozen design's RTL and scripts stay as they are, so make still rebuilds its database. The ECO (``make kit-eco``,
 flow/eco.mk) starts from a copy of the frozen routed database before fill, in a build folder of its own. It swaps
-threshold-voltage flavours, which in this kit share their layout, and it splits the one slew-limited net with a new
-buffer where filler cells stood, after which the block is routed again in detail (steps 2 and 7 below,
-``KIT_ECO_SPLIT = 1``). No existing cell moves, and the outline, pins and macros stay exactly as frozen. Every session
-times with the update's extraction, one corner a session:
+threshold-voltage flavours, which in this kit share their layout, so no cell moves, no wire is routed again, and the
+outline, pins and macros stay exactly as frozen. Release 1.0 also split one slew-limited net with a new buffer where
+filler cells stood and routed the block again in detail (steps 2 and 7 below). Since release 1.1 the frozen flow
+buffers that net's loads at their cause, so the split is off (``KIT_ECO_SPLIT = 0``) and stays in the script as a
+fallback. Every session times with the update's extraction, one corner a session:
 
 1. Each barred instance is replaced by an allowed twin of the same layout (an SLVT flip-flop by its LVT twin). An
    xp33 cell has no such twin, so the step stops on one. The frozen design bars every xp cell but the HB delay cells,
@@ -610,7 +615,7 @@ times with the update's extraction, one corner a session:
    branches in by a few picoseconds.
 4. The driver of each pin still over 310 ps of slew at the fast corner is made one flavour faster.
 5. Cells on each path under 10 ps of setup at the slow corner are made one flavour faster, registers excepted.
-6. The hold ECO of the frozen flow then runs at the fast, typical and slow corners with 5 ps of hold margin and 5 ps
+6. The hold ECO of the frozen flow then runs at the fast, typical and slow corners with 6 ps of hold margin and 5 ps
    of setup margin.
 7. With step 2, short path ends that the GDS merge would join are removed (scripts/wire_ends.py): where the
    router ended a path with a segment of a few nanometres and zero extension, KLayout's DEF reader joins it into the
@@ -670,8 +675,9 @@ Flavour swaps do not recover the slew: the 13 pins over the limit are test-enabl
 clones, on one net whose slew is set by its wire, so a faster driver takes off only 1.2 ps (run eco-2, 329.8 ps).
 Splitting the net in step 2 mends it, and the block's new detailed route is clean when written before any extraction
 (run eco-6). In release-2 the worst pin of that net reads 255.8 ps at the fast corner, and the ECO database's
-sign-off passes. The frozen design keeps the shared net, whose fix at its cause in the frozen flow (design review row
-21) is barred by the freeze.
+sign-off passes. Release 1.1 fixes the net at its cause in the frozen flow, where every clone group's enable and
+test enable now has buffers of its own (Clocks). On respin-1's routed database the worst slew at the fast corner is
+273.5 ps, and 288.3 ps under the update, so the ECO no longer needs the split (design review row 21).
 
 Verification
 ------------
