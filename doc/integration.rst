@@ -162,6 +162,16 @@ Each figure is minimum / mean / maximum. The port budgets count from the mean (C
 doc/specification.rst), so the chip's clock should reach ``clk_core`` early by the mean at its corner. The Liberty
 views carry the same latency in their arcs.
 
+Scan chains
+-----------
+
+The 16 chains keep their ports, clocks and lengths: 13 chains of 801 or 802 flops on ``clk_core`` and 3 of 808 on
+``clk_noc``, shifted at 100 MHz with ``scan_en`` high, so a load takes 808 cycles. Every flop shifts through its
+inverting output, so a chain of odd length inverts. The chains are stitched after global route from the balanced
+tree's arrivals, and the order is handed off in ``compositor_scan_chains.json``, which the ATPG setup must use. The
+first and the last flop of each chain are picked near the mean clock latency of their clock, so the scan ports time
+like the other ports. The kit-update ECO swaps cell flavours only, so both databases share the order.
+
 Hold margin for flat timing
 ---------------------------
 
@@ -225,6 +235,12 @@ database changes. The target fails if any view is missing or empty.
        the ECO database
    * - ``compositor.sdc``
      - functional-mode constraints (``scan_en`` held low), written out flat from the committed SDC
+   * - ``compositor_shift.sdc``
+     - scan-shift constraints (``scan_en`` held high, both clocks at 100 MHz), written the same way in a session of
+       its own
+   * - ``compositor_scan_chains.json``
+     - the order of the 16 chains, flop by flop from ``scan_in[n]`` to ``scan_out[n]``, with each chain's clock,
+       edge, length and whether it inverts
    * - ``compositor_slow.lib``, ``compositor_typical.lib``, ``compositor_fast.lib``
      - timing models at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C)
    * - ``compositor_pins.txt``, ``compositor_pins.csv``
