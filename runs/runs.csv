@@ -49,3 +49,5 @@ ci-14,2026-12-22,6d6eb18,eb15bee,CI from a clean clone after release-2 (passed; 
 facts-1,2026-12-22,6d6eb18,fc7415a,implementation facts of release-2's frozen and ECO databases (make impl-facts),-,-,-,-,-,,,12784,,89177,,facts-1.rst
 respin-1,2026-12-22,6d6eb18,b6842ca+d5c1c25,tree and global route of release 1.1 on release-2's placement; routed at 4 threads,+16.3,0.0,,,+6.4 (fast),0,0,12388,,85291,,respin-1.rst
 ci-15,2026-12-23,6d6eb18,b6de9bc,CI from a clean clone of the release 1.1 flow (passed; 670 s),-,-,-,-,-,,,,,,,ci-15.rst
+release-3,2026-12-23,6d6eb18,b6de9bc,make signoff from a clean clone: frozen database (SIGNOFF FAIL; clocks: clock-pin slew 99.9 ps at TT on one gate-clone net),+16.3,0.0,,,+6.4 (fast),0,0,12388,56.31,85291,22.51,release-3.rst
+release-3-eco,2026-12-23,6d6eb18,b6de9bc,make signoff from a clean clone: kit-update ECO database by flavour swaps only (SIGNOFF FAIL; clocks: 106.7 ps; nets rerouted 0),+10.5 (update),0.0,,,+6.7 (fast; update),,0,12388,56.31,85291,22.54,release-3.rst

@@ -27,3 +27,13 @@ compositor_eco,setup_slack_ns,0.010895
 compositor_eco,synth_cells,80038
 compositor_eco,timed_endpoints,57056
 compositor_eco,wire_length_um,579881
+compositor,cell_area_um2,12387.9
+compositor,hold_slack_ns,0.006396
+compositor,power_mw,112.204
+compositor,setup_slack_ns,0.01627
+compositor,wire_length_um,614919
+compositor_eco,cell_area_um2,12387.9
+compositor_eco,hold_slack_ns,0.006688
+compositor_eco,power_mw,112.711
+compositor_eco,setup_slack_ns,0.010541
+compositor_eco,wire_length_um,614919
