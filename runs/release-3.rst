@@ -2,8 +2,9 @@ release-3: make signoff from a clean clone of b6de9bc (release 1.1 candidate)
 =============================================================================
 
 ``make signoff`` in a fresh clone of b6de9bc with an empty build folder, at the pinned 8 flow threads and 7 sign-off
-cores, placed beside the lock so that the sign-off judged it (lock PASS, 3 of 3 items), from 23:23 to about 02:40 UTC (the hand-off and impl-facts steps were still running when the
-records were written; both sign-offs and all own checks had finished).
+cores, placed beside the lock so that the sign-off judged it (lock PASS, 3 of 3 items), from 23:23 to 02:31 UTC (3 hours 8 minutes). ``make`` ended with exit code 2, because both sign-offs
+fail, after the hand-off views of both databases and ``make impl-facts`` of both had been written
+(runs/excerpts/release-3_facts_frozen.txt and _eco.txt).
 A first start on 9732560 was stopped at the tree stage after its hand-off step failed on release-2's database (the
 shift SDC cannot be read twice in one session), and b6de9bc writes that SDC in a session of its own. The excerpts are
 runs/excerpts/release-3_frozen.txt and _eco.txt, and runs/signoff.csv holds both sign-offs' figures.
@@ -51,7 +52,7 @@ Figures against release 1.0
      - 614,919 / 614,919 um
    * - HB hold cells, scan-only
      - 5,567, 4,373
-     - 1,104, 107 (the same flow in respin-1)
+     - 1,104, 107
    * - power at TT; clock network; SRAMs with the 3 mW each
      - 112.1 / 112.6 mW; 14.8 / 14.9 mW; 74.0 mW
      - 112.2 / 112.7 mW; 14.7 / 14.8 mW; 74.0 mW
@@ -80,3 +81,7 @@ Figures against release 1.0
 Setup on the ECO database (+10.5 ps) is 0.4 ps under release 1.0's +10.9 ps, and the clk_core port skew is 2.5 ps and
 1.6 ps worse than release 1.0's; neither is a limit, and their causes were not traced in this run. The scan wire
 grew from 64.1 to 98.5 mm with the restitch, which accounts for most of the 35 mm of added routing.
+
+SRAM clock leads on the routed databases (``make impl-facts``): every SRAM pin arrives after the earliest flip-flop at
+both corners. At the slow corner none arrives after its registers' mean; at the fast corner one does on each
+database, so the bounds that the global-route hook holds are not kept at every corner once routed.
