@@ -33,7 +33,7 @@ FLOW_GLOBAL_ROUTE_INPUTS = --after cts --sections ROUTING --files $(FLOW_DIR)/sc
   $(FLOW_DIR)/constraints/compositor.sdc
 FLOW_ROUTE_INPUTS = --after global_route --sections ROUTING
 FLOW_ECO_INPUTS = --after route --sections ECO --files $(FLOW_DIR)/constraints/compositor.sdc $(FLOW_DIR)/scripts/eco_hold.tcl \
-  $(FLOW_DIR)/scripts/eco_apply.tcl
+  $(FLOW_DIR)/scripts/eco_apply.tcl $(FLOW_DIR)/scripts/eco_setup.tcl --text "$(FLOW_ECO_SETUP_TARGET_PS)"
 FLOW_FINISH_INPUTS = --after eco --sections FINISHING
 
 # The clock tree starts from the place stage, which checks every stage before it. FLOW_PLACED= starts it from the
@@ -66,11 +66,21 @@ FLOW_ECO_RUN = $(FLOW_BACKEND_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/scripts/eco_hold.
 FLOW_ECO_SPEF = $(FLOW_BUILD)/5_4_eco.spef
 FLOW_ECO_REPORTS = $(FLOW_BUILD)/reports/eco_hold
 
-# One corner a session: fast, then typical, then slow, which also takes back swaps that cost setup.
+# The routed database is first repaired for setup at the slow corner by flavour swaps alone, up to this slack: the
+# flow's repairs at the tree and at global route end at 0 ps, and release-4's frozen database signed off at +9.9 ps
+# against release-2's +15.2 ps. That session extracts, and the hold sessions read its SPEF.
+FLOW_ECO_SETUP_TARGET_PS = 15
+
+# One corner a session: setup at slow, then hold at fast, typical and slow, which also takes back swaps that cost
+# setup.
 eco: route $(FLOW_TYP_SRAM_LIB)
-	$(call FLOW_BACKEND_STAGE,eco,$(FLOW_BUILD)/5_route.odb,$(FLOW_ECO_INPUTS),run,,RUN_SCRIPT=$(FLOW_DIR)/scripts/eco_hold.tcl \
-	  RUN_LOG_NAME_STEM=5_4_eco_fast ECO_INPUT_DB=$(FLOW_BUILD)/5_3_fillcell.odb \
-	  ECO_SDC=$(FLOW_DIR)/constraints/compositor.sdc ECO_CORNER=fast ECO_SPEF=$(FLOW_ECO_SPEF) \
+	$(call FLOW_BACKEND_STAGE,eco,$(FLOW_BUILD)/5_route.odb,$(FLOW_ECO_INPUTS),run,,RUN_SCRIPT=$(FLOW_DIR)/scripts/eco_setup.tcl \
+	  RUN_LOG_NAME_STEM=5_4_eco_setup ECO_STEP=setup ECO_EXTRACT=1 ECO_INPUT_DB=$(FLOW_BUILD)/5_3_fillcell.odb \
+	  ECO_SDC=$(FLOW_DIR)/constraints/compositor.sdc ECO_SPEF=$(FLOW_ECO_SPEF) \
+	  ECO_SETUP_TARGET_PS=$(FLOW_ECO_SETUP_TARGET_PS) ECO_SWAPS=$(FLOW_ECO_REPORTS)_setup_swaps.txt \
+	  ECO_REPORT=$(FLOW_ECO_REPORTS)_setup.rpt && \
+	  $(FLOW_ECO_RUN) RUN_LOG_NAME_STEM=5_4_eco_fast ECO_CORNER=fast ECO_SPEF_IN=$(FLOW_ECO_SPEF) \
+	  ECO_SWAPS_IN=$(FLOW_ECO_REPORTS)_setup_swaps.txt \
 	  ECO_SWAPS=$(FLOW_ECO_REPORTS)_fast_swaps.txt ECO_REPORT=$(FLOW_ECO_REPORTS)_fast.rpt && \
 	  $(FLOW_ECO_RUN) RUN_LOG_NAME_STEM=5_4_eco_typical ECO_CORNER=typical ECO_SPEF_IN=$(FLOW_ECO_SPEF) \
 	  ECO_SWAPS_IN=$(FLOW_ECO_REPORTS)_fast_swaps.txt ECO_SWAPS=$(FLOW_ECO_REPORTS)_typical_swaps.txt \

@@ -61,6 +61,13 @@ export PDN_TCL = $(FLOW_SCRIPTS)/pdn.tcl
 
 # PLACEMENT
 export PLACE_DENSITY = 0.50
+# Spare groups go in before global placement, one to each cell of a grid of at most 20 um pitch where rows cover a
+# fifth of the cell (spare_cells.tcl). The spare flops take the clock of the registers around them at the chain
+# stitch (spare_clock.tcl).
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/spare_cells.tcl
+export SPARE_PITCH = 20
+export SPARE_MIN_ROWS = 0.2
+export SPARE_CLOCK_NEIGHBOURS = 16
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export PRE_RESIZE_TCL = $(FLOW_SCRIPTS)/read_constraints.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/read_constraints.tcl
@@ -131,9 +138,11 @@ export FILL_CELLS = FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R 
 # ECO
 # The hold ECO on the routed database swaps threshold-voltage flavours along each endpoint's worst hold path until
 # it has this much hold slack at every corner, keeping at least the setup margin on every path it slows. Hold inside
-# the block has read 4 to 6 ps worse in flat chip timing, and the sign-off read up to 0.2 ps less than the ECO.
+# the block has read 4 to 6 ps worse in flat chip timing, and the sign-off read up to 0.2 ps less than the ECO. The
+# setup swaps before it (backend.mk) bring the slow corner to 15 ps where they can, and no hold swap may then take a
+# path below 10 ps, which keeps release-4's +9.9 ps.
 export ECO_HOLD_MARGIN_PS = 6
-export ECO_SETUP_MARGIN_PS = 2
+export ECO_SETUP_MARGIN_PS = 10
 
 # FINISHING
 # Static IR drop is judged at sign-off with the bump pads as sources. The flow's own analysis, which feeds every M9

@@ -40,7 +40,8 @@ FLOW_FLOORPLAN_INPUTS = --after synth --sections FLOORPLAN --files $(FLOW_DIR)/c
   $(FLOW_DIR)/scripts/outline.tcl \
   $(FLOW_DIR)/scripts/pins.tcl $(FLOW_DIR)/scripts/scan_swap.tcl $(FLOW_DIR)/scripts/macro_place.tcl \
   $(FLOW_DIR)/scripts/pdn.tcl
-FLOW_GLOBAL_PLACE_INPUTS = --after floorplan --sections PLACEMENT --files $(FLOW_DIR)/scripts/scan_stitch.tcl $(FLOW_DIR)/scripts/scan_common.tcl
+FLOW_GLOBAL_PLACE_INPUTS = --after floorplan --sections PLACEMENT --files $(FLOW_DIR)/scripts/scan_stitch.tcl $(FLOW_DIR)/scripts/scan_common.tcl \
+  $(FLOW_DIR)/scripts/spare_cells.tcl $(FLOW_DIR)/scripts/spare_clock.tcl
 FLOW_PLACE_INPUTS = --after global_place --files $(FLOW_DIR)/scripts/read_constraints.tcl \
   $(FLOW_DIR)/scripts/detail_place_post.tcl
 

@@ -152,7 +152,8 @@ foreach corner $corners {
           continue
         }
         set master [get_property $inst ref_name]
-        if {[slower_master $master] eq ""} {
+        # Spare cells keep their flavour for a later metal-only change.
+        if {[slower_master $master] eq "" || [string match spare_* $name]} {
           continue
         }
         # The launching register may be slowed; no other register, gate or fixed cell is.

@@ -17,8 +17,9 @@ read_db $::env(ECO_INPUT_DB)
 set block [ord::get_db_block]
 
 # PARASITICS
-# The clock session extracts. A flavour swap moves no wire, so the setup session reads the same SPEF.
-if {$step eq "clock"} {
+# The clock session extracts, and so does a setup session with ECO_EXTRACT = 1 (the frozen flow's). A flavour swap
+# moves no wire, so the later sessions read the same SPEF.
+if {$step eq "clock" || ([info exists ::env(ECO_EXTRACT)] && $::env(ECO_EXTRACT))} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $::env(ECO_SPEF)
@@ -121,6 +122,8 @@ if {$step eq "slew"} {
     set master [get_property $inst ref_name]
     if {[faster_master $master] eq ""} {
       say "  $pin at $slew ps: driver $name ($master) has no faster flavour"
+    } elseif {[string match spare_* $name]} {
+      say "  $pin at $slew ps: driver $name is a spare cell and keeps its flavour"
     } elseif {![dict exists $swaps $name]} {
       dict set swaps $name [faster_master $master]
       say "  $pin at $slew ps: driver $name $master -> [faster_master $master]"
@@ -166,7 +169,9 @@ foreach endpoint $endpoints {
         continue
       }
       set master [get_property $inst ref_name]
-      if {[faster_master $master] eq "" || [regexp {^(ICG|TIE|TAP|FILL|DECAP|fakeram)} $master]} {
+      # Spare cells keep their flavour for a later metal-only change.
+      if {[faster_master $master] eq "" || [regexp {^(ICG|TIE|TAP|FILL|DECAP|fakeram)} $master]
+          || [string match spare_* $name]} {
         continue
       }
       set hold [get_property $pin slack_min]

@@ -9,6 +9,7 @@ set units [$block getDbUnitsPerMicron]
 set chain_count $::env(SCAN_CHAINS)
 
 source [file join [file dirname [info script]] scan_common.tcl]
+source [file join [file dirname [info script]] spare_clock.tcl]
 
 proc buffer_between {name input_net output_net x y} {
   set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
