@@ -17,6 +17,7 @@ include flow/kitupdate.mk
 include flow/whatif.mk
 include flow/eco.mk
 include flow/facts.mk
+include flow/meco.mk
 # The hand-off reads the ECO build folder named in eco.mk.
 include flow/handoff.mk
 

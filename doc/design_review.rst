@@ -6,7 +6,9 @@ concrete case, the fix now in doc/specification.rst or doc/interface.rst, and th
 to 11 come from the first review, rows 12 to 16 from a second reading of the fixed plan, and rows 17 to 23 from a
 review of the changed clock plan (cloned gates, own trees below the taps), worked on the database of its first clock
 tree stage at placement estimates. Rows 24 to 28 come from a reading of the release 1.1 plan against the
-requirements and the release 1.0 records. Testbench runs are named as in the specification.
+requirements and the release 1.0 records. Rows 29 to 33 come from a reading of the release 1.2 plan (spare cells
+and a metal-only ECO) against the requirements, the interface specification, the decoder, the bench and the release
+1.1 records. Testbench runs are named as in the specification.
 
 .. list-table::
    :header-rows: 1
@@ -254,3 +256,42 @@ requirements and the release 1.0 records. Testbench runs are named as in the spe
      - Not part of release 1.1. The frozen database holds no barred cell, and the ECO's barred step stops on an xp33
        cell instead of swapping it, as the specification says.
      - barred-cell count on both databases (whatif-4, release-4)
+   * - 29
+     - A spare flip-flop with every input tied has no clock. The flow's ``check_setup``, the sign-off's constrained
+       check and the floorplan check all fail on an unclocked register, and a spare flop put to use would sit outside
+       the chains.
+     - serious
+     - Fixed in the flow. Each spare flop is a scan flop with D tied low, takes the clock of the registers around it
+       (``spare_clock.tcl``) and the leaf that the tree builder gives it, and is stitched like any other.
+     - flow CI checks (``check_setup``) on the placed database; sign-off constrained and clocks items; scan shift
+       simulation on the routed netlist
+   * - 30
+     - Changing the RTL, bench and interface specification on the base for the gaze clamp breaks the rule that an
+       ECO's RTL or test change is a patch applied to a copy, and a failed metal-only ECO would leave the base
+       describing a clamp that no released database has.
+     - serious
+     - Fixed in the plan. The change is one patch, ``eco/gaze_clamp.patch``, applied to a copy in ``build/meco/src``
+       (``make meco-source``). The base keeps the released RTL, bench, vectors and specification.
+     - ``make meco-source``; the metal-only ECO's sign-off reads the copy (bench, rtl, gatesim, coverage, mutants)
+   * - 31
+     - A hold floor of 5 ps lets every database fall below release 1.1's +6.1 / +6.4 ps, while flat chip timing has
+       cost 4 to 6 ps inside an ASAP7 block.
+     - serious
+     - Fixed in the plan. The floors are +6.1 ps on the frozen base, +6.4 ps on the kit-update ECO and +6 ps on the
+       metal-only ECO, all at the fast corner.
+     - sign-off slack items of the three databases
+   * - 32
+     - Earlier incremental routes extracted parasitics in the same session before routing, which drops the router's
+       patch rectangles (probe rcx-1), and after ``global_route -end_incremental`` every net had a guide, so the
+       whole block was routed again.
+     - serious
+     - Fixed in the flow. The edits are made in a session without extraction, only the changed nets are routed, in a
+       session of their own, and the database is written before anything is extracted.
+     - metal-only ECO's frozen item (``nets_rerouted``, ``base_layers``) and routing item
+   * - 33
+     - A ``nets_rerouted`` bound that counts only the nets a spare is joined to misses the tie nets and the nets that
+       lose a pin, so a correct ECO fails its goal.
+     - moderate
+     - Fixed in the plan. The derivation counts every net whose pin list changes, tie nets included, and that count
+       is the goal's bound.
+     - metal-only ECO's ``nets_rerouted`` goal
