@@ -86,7 +86,7 @@ report-excerpts:
 signoff-own-checks:
 	status=0; \
 	$(MAKE) -j1 -k clock-tree-check clock-tree-check-selftest scan-shift scan-shift-selftest four-state check-floorplan \
-	  || status=1; \
+	  spare-check spare-check-selftest || status=1; \
 	$(MAKE) -j1 vt-share VT_SHARE_DB=$(FLOW_BUILD)/6_final.odb -o place || status=1; \
 	exit $$status
 

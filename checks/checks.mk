@@ -70,3 +70,31 @@ scan-shift-selftest:
 	  > $(CHECKS_BUILD)/scan_shift_held.txt
 	grep -q "^SCAN-SHIFT FAIL: chain 5 mismatch in " $(CHECKS_BUILD)/scan_shift_held.txt
 	@echo "scan-shift-selftest: the check fails the netlist with crossed chains and the one with a flop out of shift"
+
+# SPARE CELLS
+# Every spare group whole, with its masters and its tie nets, and the readiness figures. On the metal-only ECO's
+# database the spares it uses are listed, not failed.
+SPARE_CHECK_DB ?= $(CHECKS_ROOT)/build/compositor/6_final.odb
+SPARE_CHECK_ARGS ?=
+SPARE_CHECK_KEY ?= spare-cells
+SPARE_CHECK = $(CHECKS_OPENROAD_PYTHON) $(CHECKS_DIR)/spare_cells.py
+
+.PHONY: spare-check spare-check-selftest
+
+spare-check:
+	$(SPARE_CHECK) $(SPARE_CHECK_DB) $(SPARE_CHECK_ARGS) --report $(basename $(SPARE_CHECK_DB))_spare_windows.txt \
+	  --pending $(PENDING_FILE) --pending-key $(SPARE_CHECK_KEY)
+
+# The bad database has one spare resized and one spare input taken off its tie net.
+SPARE_BAD_DB = $(CHECKS_BUILD)/spare_bad.odb
+
+spare-check-selftest:
+	mkdir -p $(CHECKS_BUILD)
+	rm -f $(SPARE_BAD_DB) $(CHECKS_BUILD)/spare_bad.pending
+	$(FLOW_BACKEND_ORFS) run FLOW_CHECK_DB=$(SPARE_CHECK_DB) SPARE_BAD_DB=$(SPARE_BAD_DB) \
+	  RUN_SCRIPT=$(FLOW_DIR)/scripts/spare_plant_fault.tcl RUN_LOG_NAME_STEM=spare_plant_fault > /dev/null
+	! $(SPARE_CHECK) $(SPARE_BAD_DB) --pending $(CHECKS_BUILD)/spare_bad.pending > $(CHECKS_BUILD)/spare_bad.txt
+	grep -q "^SPARE-CELLS FAIL: .*spare_00_00_nand2_0 is NAND2x2_ASAP7_75t_L" $(CHECKS_BUILD)/spare_bad.txt
+	grep -q "spare_00_00_nor2_0/A on None" $(CHECKS_BUILD)/spare_bad.txt
+	grep -q "^spare-cells  *.*spare_00_00_nand2_0 is NAND2x2" $(CHECKS_BUILD)/spare_bad.pending
+	@echo "spare-check-selftest: the check fails a resized spare and a spare taken off its tie net"

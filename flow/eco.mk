@@ -151,4 +151,6 @@ kit-eco-checks: kit-eco-finish
 	  --report $(ECO_BUILD)/reports/clock_tree.rpt --pending $(PENDING_FILE) --pending-key eco-clock-tree || status=1; \
 	$(CHECKS_OPENROAD_PYTHON) $(CHECKS_DIR)/vt_share.py $(ECO_BUILD)/6_final.odb --pending $(PENDING_FILE) \
 	  --pending-key eco-vt-share || status=1; \
+	$(MAKE) -j1 --no-print-directory spare-check SPARE_CHECK_DB=$(ECO_BUILD)/6_final.odb SPARE_CHECK_KEY=eco-spare-cells \
+	  || status=1; \
 	exit $$status

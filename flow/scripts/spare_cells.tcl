@@ -93,6 +93,8 @@ set tie_low_net_of {}
 set scan_enable [[$block findBTerm scan_en] getNet]
 set groups 0
 set spares 0
+set untouched {}
+set untouched_nets {}
 set report [open $::env(REPORTS_DIR)/spare_cells.rpt w]
 puts $report [format "%-12s %10s %10s %6s" group x_um y_um cells]
 for {set column 0} {$column < $columns} {incr column} {
@@ -184,11 +186,10 @@ for {set column 0} {$column < $columns} {incr column} {
         }
       }
       if {![string match SDFH* $master_name]} {
-        $inst setDoNotTouch 1
+        lappend untouched $inst
       }
     }
-    $low_net setDoNotTouch 1
-    $high_net setDoNotTouch 1
+    lappend untouched_nets $low_net $high_net
 
     set box_x [expr {double($centre_x) / $units}]
     set box_y [expr {double($centre_y) / $units}]
@@ -196,10 +197,17 @@ for {set column 0} {$column < $columns} {incr column} {
     incr groups
   }
 }
+# Supplies first: a cell marked dont_touch is left out of global connections.
+global_connect
+foreach inst $untouched {
+  $inst setDoNotTouch 1
+}
+foreach net $untouched_nets {
+  $net setDoNotTouch 1
+}
 set cells [llength [$block getInsts]]
 puts $report [format "groups %d, spare cells %d, grid %d x %d at %.3f x %.3f um" $groups $spares $columns $grid_rows \
   [expr {$pitch_x / $units}] [expr {$pitch_y / $units}]]
 close $report
-global_connect
 puts [format "Spare cells: %d groups of %d cells on a %d x %d grid at %.3f x %.3f um, %d spare cells" $groups \
   [expr {$spares / max(1, $groups)}] $columns $grid_rows [expr {$pitch_x / $units}] [expr {$pitch_y / $units}] $spares]
