@@ -206,3 +206,138 @@ index 7ab38ec..d2abcc1 100644
      end
    end
  
+diff --git a/tb/compositor_tb.sv b/tb/compositor_tb.sv
+index 8209cf8..14a6a9e 100644
+--- a/tb/compositor_tb.sv
++++ b/tb/compositor_tb.sv
+@@ -405,9 +405,6 @@ module compositor_tb;
+     if (words.size() != length + 1) return 1'b0;
+     if ((header[31:28] == OP_SURFACE || header[31:28] == OP_BLEND) && int'(header[25:24]) >= LAYERS) return 1'b0;
+     case (header[31:28])
+-      OP_GAZE: begin
+-        if (words[1][11:0] > 12'd2047 || words[1][27:16] > 12'd2047) return 1'b0;
+-      end
+       OP_BAND: begin
+         if (words[1][2:0] < 3'd1 || words[1][2:0] > 3'd6) return 1'b0;
+       end
+@@ -423,14 +420,19 @@ module compositor_tb;
+     return 1'b1;
+   endfunction
+ 
++  // A gaze coordinate above the last pixel is taken as the last pixel, so GAZE has no field check
++  function automatic logic [11:0] gaze_coordinate(logic [11:0] field);
++    return (field > 12'(LAST)) ? 12'(LAST) : field;
++  endfunction
++
+   function automatic config_t apply_packet(config_t setting, words_t words);
+     int layer;
+     layer = int'(words[0][25:24]);
+     case (words[0][31:28])
+       OP_CONTROL: setting.run = words[1][0];
+       OP_GAZE: begin
+-        setting.view.gaze_x = words[1][11:0];
+-        setting.view.gaze_y = words[1][27:16];
++        setting.view.gaze_x = gaze_coordinate(words[1][11:0]);
++        setting.view.gaze_y = gaze_coordinate(words[1][27:16]);
+       end
+       OP_BAND: setting.view.band_log2 = words[1][2:0];
+       OP_BACKGROUND: setting.view.background = words[1][29:0];
+@@ -1302,9 +1304,15 @@ module compositor_tb;
+     bit_queue_t lasts;
+     start_standard(4'b0111, 300, 260, 2);
+     send(blend_packet(2, 128, 1, 100, 2047, 1000, 2047));
++
++    // A gaze y of 3,000 puts the inset on line 1,536 and below, at x0 = 844. Taken as 952 it would show on lines 696
++    // to 1,207, and a rejected packet would leave it at the top of the frame.
++    wait_line(700);
++    send(gaze_packet(1100, 3000));
+     wait_line(1000);
+-    send(gaze_packet(2047, 2047));
+     send(band_packet(5));
++    wait_line(1800);
++    send(gaze_packet(2047, 4095));
+ 
+     // failed surface packets near the end of the frame must not reach the next one
+     wait_line(2040);
+@@ -1348,6 +1356,7 @@ module compositor_tb;
+   task automatic run_gaze();
+     int gaze_x;
+     int gaze_y;
++    int edge_coordinates [4] = '{2047, 2048, 3000, 4095};
+     ready_mode = READY_RANDOM;
+     ready_low_pct = 25;
+     ready_stall_per_mille = 1;
+@@ -1356,6 +1365,15 @@ module compositor_tb;
+     for (int line = 1; line < 26; line++) begin
+       gaze_x = $urandom_range(2047);
+       gaze_y = (line % 5 == 0) ? $urandom_range(1536, 2047) : $urandom_range(0, 290);
++
++      // timed starts with one axis at 2,047 or above, the other in range
++      if (line % 6 == 3) begin
++        gaze_x = edge_coordinates[line / 6];
++        gaze_y = $urandom_range(0, 290);
++      end else if (line % 6 == 0) begin
++        gaze_y = edge_coordinates[line / 6 - 1];
++      end
++
+       if (line % 3 == 0) begin
+         wait_line(line);
+         send_at_line_start(gaze_packet(gaze_x, gaze_y), last_flags(gaze_packet(gaze_x, gaze_y)), (line / 3) % 6, line + 1);
+@@ -1489,6 +1507,8 @@ module compositor_tb;
+ 
+   task automatic run_commands();
+     bit lasts[$];
++    int gaze_steps [8][2] = '{'{2048, 250}, '{900, 4095}, '{3000, 240}, '{1200, 2048}, '{4095, 255}, '{300, 3000},
++                              '{2047, 230}, '{1000, 2047}};
+     start_standard(4'b0011, 800, 230, 3);
+     wait_line(2);
+ 
+@@ -1522,9 +1542,6 @@ module compositor_tb;
+     check_status_now(3'b000, "clear_status");
+ 
+     // fields out of range, each followed by a good packet
+-    send(gaze_packet(2048, 240));
+-    send(gaze_packet(1300, 250));
+-    send(gaze_packet(500, 4095));
+     send(band_packet(0));
+     send(band_packet(7));
+     send(band_packet(1));
+@@ -1559,6 +1576,38 @@ module compositor_tb;
+     send(control_packet(1'b1, 1'b1));
+     check_status_now(3'b000, "clear_status");
+ 
++    // Gaze coordinates of 2,047 and above between good packets, one GAZE packet a line, so that each sets the gaze
++    // of one whole line. The axes alternate, so that a rejected packet leaves the inset where the pixels show it,
++    // and a coordinate of 2,048 or 3,000 cut to its low 11 bits moves it elsewhere on screen.
++    for (int step = 0; step < 8; step++) begin
++      send(band_packet(2 + step % 3));
++      send(gaze_packet(gaze_steps[step][0], gaze_steps[step][1]));
++      send(background_packet({10'(100 * step), 10'd400, 10'd800}));
++      check_status_now(3'b000, $sformatf("gaze %0d, %0d", gaze_steps[step][0], gaze_steps[step][1]));
++      wait_line(13 + step);
++    end
++
++    // GAZE packets of a wrong length or cmd_last still fail whatever their coordinates, and the inset that a good
++    // one placed stays
++    send(gaze_packet(3000, 240));
++    send('{header(OP_GAZE, 0, 2), {4'd0, 12'd4095, 4'd0, 12'd700}, 32'd0});
++    send('{header(OP_GAZE, 0, 1), {4'd0, 12'd2048, 4'd0, 12'd500}, 32'd0});
++    send('{header(OP_GAZE, 0, 1)});
++    check_status_now(3'b010, "GAZE packets of a wrong length");
++    wait_line(22);
++    send(control_packet(1'b1, 1'b1));
++    check_status_now(3'b000, "clear_status");
++
++    // a clamped GAZE packet between failed packets still applies
++    send(band_packet(0));
++    send(gaze_packet(4095, 2048));
++    send(blend_packet(0, 40, 0, 2048, 2047, 0, 2047));
++    check_status_now(3'b010, "gaze 4095, 2048 between failed packets");
++    wait_line(24);
++    send(control_packet(1'b1, 1'b1));
++    check_status_now(3'b000, "clear_status");
++    wait_line(26);
++
+     // after a core reset the first packet is discarded without an error
+     core_reset_then_send(10, 1'b0, background_packet({10'd1023, 10'd1023, 10'd1023}),
+                          last_flags(background_packet({10'd1023, 10'd1023, 10'd1023})));
