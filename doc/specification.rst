@@ -696,6 +696,68 @@ test enable now has buffers of its own (Clocks). On respin-1's routed database t
 (run release-4) it is 260.4 ps, and 262.8 ps under the update (run whatif-4); the ECO swaps 36 cells and routes no
 net again.
 
+Metal-only ECO
+--------------
+
+The gaze clamp (the patch in eco/) goes into the kit-update routed database with spare cells only, so the base
+layers stay as they are. scripts/meco_source.py applies the patch to a copy of the sources in build/meco/src
+(``make meco-source``), which the ECO's sign-off reads as its design, and flow/meco.mk then runs three steps, each in
+a session of its own (``make meco-prove``):
+
+1. scripts/meco_derive.py derives the edits and writes them as a Tcl script.
+2. flow/scripts/meco_apply.tcl applies them and writes the database. The session reads no library, extracts nothing
+   and times nothing, because a database written after an extraction in the same session loses the router's patch
+   rectangles (Kit update ECO, step 2). The new connections are routed in a later session.
+3. scripts/meco_prove.py proves the written database against the patched RTL and lists the nets whose pin list
+   differs from the input database.
+
+Models of the decoder
+~~~~~~~~~~~~~~~~~~~~~
+
+The derivation works on three models of the decoder, each cut at its registers:
+
+- the database: every register and clock gate under ``u_packet_decoder/``, traced back through the logic cells (with
+  their Liberty functions) to registers, ports and tie cells. An SDFH register holds the value at its D pin and
+  drives the complement at QN. The decoder's ``rst`` is the state of ``u_reset_core/rst``.
+- the frozen RTL and the patched RTL, each synthesized alone by yosys as the flow does before mapping (slang, arrays
+  mapped to registers, registers named after the wires that they drive).
+
+Registers pair by name. The points compared are the next state of each register, the enable of each clock gate (each
+clone too) and the ``cmd_ready`` port. Scan is off (SE low) in every model, because the RTL has no scan path, and the
+ECO does not touch an SE or SI pin. The database is first proved equal to the frozen RTL at every point, which also
+checks the extraction. A point whose function differs between the two RTLs is shown by a simulated input at which it
+differs, and every other point is proved unchanged.
+
+Patch
+~~~~~
+
+For each changed point we go back from its pins through repair buffers as long as a buffer serves that point only,
+so that the buffers and the hold delay that they carry stay in the path. The loads at the top of that chain move to
+the new function. Two networks are built for each point:
+
+- the patched RTL's logic, cut wherever an existing net of the database carries the same function or its
+  complement,
+- the old function joined with a product of at most five existing nets, ``old | P`` where the change only adds ones
+  and ``old & ~P`` where it only removes them.
+
+Cut points and products are chosen on 8,192 random inputs and then proved point by point. An input at which a proof
+fails joins the simulated ones, and the choice is made again. ABC maps the networks onto the spare masters alone.
+Each spare costs 1 + 0.1 (4 / n - 1), where n is how many of its master a group holds, so that the mapper saves cells
+first and scarce kinds second. An inverter of a net whose complement exists is replaced by that net. Of three sets
+(every point's cone, every point's product, each point's cheaper network) the cheapest is kept.
+
+Each cell is then given the nearest free spare of its master to a position averaged from the pins that it connects,
+in a fixed order. A spare is free while its output drives nothing and its inputs are on a tie cell. A signal that
+buffers copy (the reset tree, repair buffers) is taken from the copy nearest each spare. The edits are
+applied to the database model and proved against the patched RTL at every point before the script is written. The
+script has a comment for each spare (its pins and the points that it serves) and each moved load, and a summary of
+the spares by master and of every net whose pin list changes: connected or disconnected, tie nets and new nets
+included. That count is the bound of the sign-off's ``nets_rerouted`` goal.
+
+The apply step lifts the spares' dont-touch flag for each edit and sets it again. A pin that is not on the net that
+the script names stops it, and every edited pin is read back before the database is written. Results are in run
+meco-1.
+
 Verification
 ------------
 

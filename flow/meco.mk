@@ -10,7 +10,7 @@ MECO_BUILD ?= $(FLOW_ROOT)/build/meco
 MECO_SOURCE = build/meco/src
 MECO_STAMP = $(FLOW_PYTHON) $(FLOW_DIR)/scripts/stage_stamp.py --stamps $(MECO_BUILD)/stamps --config $(FLOW_DIR)/config.mk
 MECO_SYNTH_BUILD = $(MECO_BUILD)/synth
-MECO_RTL = $(addprefix $(FLOW_ROOT)/$(MECO_SOURCE)/,$(shell $(FLOW_PYTHON) -c "import json; print(' '.join(json.load(open('$(FLOW_ROOT)/design.json'))['files']))" 2>/dev/null))
+MECO_RTL_FILES = $(addprefix $(FLOW_ROOT)/$(MECO_SOURCE)/,$(shell $(FLOW_PYTHON) -c "import json; print(' '.join(json.load(open('$(FLOW_ROOT)/design.json'))['files']))" 2>/dev/null))
 
 .PHONY: meco-source meco-synth
 
@@ -28,7 +28,7 @@ MECO_SYNTH_ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
   OBJECTS_DIR=$(MECO_SYNTH_BUILD)/objects \
   NUM_CORES=$(FLOW_THREADS) \
   DONT_USE_CELLS="$(FLOW_DONT_USE_PLACE)" \
-  VERILOG_FILES="$(MECO_RTL)" \
+  VERILOG_FILES="$(MECO_RTL_FILES)" \
   $(FLOW_ORFS_ARGS)
 
 $(MECO_SYNTH_BUILD)/objects/fakeram_256x128_fast.lib: $(FLOW_FAST_SRAM_LIB)
@@ -37,7 +37,7 @@ $(MECO_SYNTH_BUILD)/objects/fakeram_256x128_fast.lib: $(FLOW_FAST_SRAM_LIB)
 
 meco-synth: meco-source $(MECO_SYNTH_BUILD)/objects/fakeram_256x128_fast.lib
 	@$(MECO_STAMP) check meco_synth $(MECO_SYNTH_BUILD)/1_2_yosys.v --sections DESIGN LIBRARIES SYNTHESIS \
-	  --files $(MECO_RTL) $(FLOW_DIR)/scripts/synth_units.tcl $(FLOW_DIR)/scripts/synth_memories.tcl \
+	  --files $(MECO_RTL_FILES) $(FLOW_DIR)/scripts/synth_units.tcl $(FLOW_DIR)/scripts/synth_memories.tcl \
 	  --text "$(FLOW_SYNTH_PERIOD)" "$(FLOW_DONT_USE_PLACE)" "$(FLOW_ORFS_ARGS)" --tools; status=$$?; \
 	if [ $$status -eq 0 ]; then \
 	  echo "meco_synth: inputs unchanged, keeping $(MECO_SYNTH_BUILD)/1_2_yosys.v"; \
@@ -47,3 +47,43 @@ meco-synth: meco-source $(MECO_SYNTH_BUILD)/objects/fakeram_256x128_fast.lib
 	else \
 	  exit $$status; \
 	fi
+
+# EDITS
+# The kit-update ECO's routed database is the start. scripts/meco_derive.py models the decoder of that database and
+# of both RTLs, finds the points whose function changes, builds their new logic from nets that exist, maps it onto
+# spare masters and writes the edit script with the list of nets whose pin list changes. The apply session reads no
+# library and extracts nothing; meco_prove.py proves the written database against the patched RTL.
+MECO_INPUT_DB ?= $(ECO_BUILD)/6_final.odb
+MECO_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+MECO_LIBERTY = $(foreach vt,LVT RVT SLVT,$(wildcard $(MECO_LIB_DIR)/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*))
+MECO_SEQ_LIBERTY = $(MECO_LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
+MECO_OPENROAD_PYTHON = openroad -python -no_init -no_splash -exit
+MECO_MODEL_ARGS = --patched-rtl $(FLOW_ROOT)/$(MECO_SOURCE)/rtl --liberty $(MECO_LIBERTY) --seq-liberty $(MECO_SEQ_LIBERTY)
+MECO_EDITS = $(MECO_BUILD)/meco_edits.tcl
+MECO_NETS = $(MECO_BUILD)/meco_nets.txt
+# The kit-update ECO builds the start database; a trial on another database sets MECO_AFTER empty.
+MECO_AFTER ?= kit-eco-finish
+
+.PHONY: meco-derive meco-apply meco-prove
+
+meco-derive: $(MECO_AFTER) meco-source
+	mkdir -p $(MECO_BUILD)/reports $(MECO_BUILD)/logs
+	rm -f $(MECO_EDITS) $(MECO_NETS)
+	$(MECO_OPENROAD_PYTHON) $(FLOW_ROOT)/scripts/meco_derive.py --db $(MECO_INPUT_DB) --base-rtl $(FLOW_ROOT)/rtl \
+	  $(MECO_MODEL_ARGS) --work $(MECO_BUILD)/derive --edits $(MECO_EDITS) \
+	  --report $(MECO_BUILD)/reports/meco_derive.rpt > $(MECO_BUILD)/logs/8_1_meco_derive.log 2>&1
+	sed -n '/^# Nets whose pin list changes: /,/^[^#]/s/^#   \(\S\+\)$$/\1/p' $(MECO_EDITS) > $(MECO_NETS)
+	test "$$(wc -l < $(MECO_NETS))" -eq "$$(sed -n 's/^# Nets whose pin list changes: \([0-9]*\)$$/\1/p' $(MECO_EDITS))"
+	@echo "meco-derive: $$(wc -l < $(MECO_NETS)) nets whose pin list changes"
+
+meco-apply: meco-derive
+	MECO_INPUT_DB=$(MECO_INPUT_DB) MECO_EDITS=$(MECO_EDITS) MECO_OUTPUT_DB=$(MECO_BUILD)/meco_edited.odb \
+	  openroad -no_init -no_splash -threads 1 -exit $(FLOW_DIR)/scripts/meco_apply.tcl \
+	  > $(MECO_BUILD)/logs/8_2_meco_apply.log 2>&1
+	tail -1 $(MECO_BUILD)/logs/8_2_meco_apply.log
+
+meco-prove: meco-apply
+	$(MECO_OPENROAD_PYTHON) $(FLOW_ROOT)/scripts/meco_prove.py --db $(MECO_BUILD)/meco_edited.odb \
+	  --before $(MECO_INPUT_DB) $(MECO_MODEL_ARGS) --work $(MECO_BUILD)/prove \
+	  --report $(MECO_BUILD)/reports/meco_prove.rpt > $(MECO_BUILD)/logs/8_3_meco_prove.log 2>&1
+	head -2 $(MECO_BUILD)/reports/meco_prove.rpt

@@ -1,0 +1,813 @@
+# Usage: openroad -python -exit meco_derive.py --db IN.odb --base-rtl DIR --patched-rtl DIR --liberty LIB... \
+#          --work DIR --edits OUT.tcl --report OUT.rpt
+import argparse
+import os
+import json
+import re
+import sys
+
+import odb
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import meco_logic as logic  # noqa: E402
+
+UNIT_FILES = ["compositor_pkg.sv", "clock_gate.sv", "packet_decoder.sv"]
+WIDTH = 8192
+SPARE_NAME = re.compile(r"spare_(\d+)_(\d+)_([a-z0-9]+?)(?:_(\d+))?$")
+SCARCITY = 0.1
+PRODUCT_NETS = 5
+REFINE_ROUNDS = 40
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--db", required=True)
+    parser.add_argument("--base-rtl", required=True)
+    parser.add_argument("--patched-rtl", required=True)
+    parser.add_argument("--liberty", nargs="+", required=True)
+    parser.add_argument("--seq-liberty", required=True)
+    parser.add_argument("--top", default="packet_decoder")
+    parser.add_argument("--prefix", default="u_packet_decoder/")
+    parser.add_argument("--boundary", nargs="*", default=["rst=u_reset_core/rst"])
+    parser.add_argument("--ports", nargs="*", default=["cmd_ready"])
+    parser.add_argument("--work", required=True)
+    parser.add_argument("--edits", required=True)
+    parser.add_argument("--report", required=True)
+    args = parser.parse_args()
+    os.makedirs(args.work, exist_ok=True)
+    log = os.path.join(args.work, "meco_derive.log")
+    open(log, "w").close()
+    report = Report(args.report)
+
+    # MODELS
+    db = odb.dbDatabase.create()
+    odb.read_db(db, args.db)
+    block = db.getChip().getBlock()
+    spares = Spares(block)
+    cells = logic.read_liberty_cells(args.liberty, set(logic.combinational_masters(block)) | spares.masters())
+    boundary = dict(item.split("=", 1) for item in args.boundary)
+    unit = logic.DatabaseUnit(block, args.prefix, boundary, cells)
+    unit.build(ports=args.ports)
+    known = {point[4:] for point in unit.model.points if point.startswith("reg:")}
+    base = logic.rtl_model([os.path.join(args.base_rtl, name) for name in UNIT_FILES], args.top,
+                           args.seq_liberty, known, args.work, "base", log)
+    patched = logic.rtl_model([os.path.join(args.patched_rtl, name) for name in UNIT_FILES], args.top,
+                              args.seq_liberty, known, args.work, "patched", log)
+    points = align_points(unit.model, base, patched)
+    report.say(f"database {args.db}: {len(points)} points of {args.prefix} ({len(unit.registers)} registers)")
+
+    # CHANGED POINTS
+    variables = sorted(set(base.variables) | set(patched.variables) | set(unit.model.variables))
+    values = logic.random_values(variables, WIDTH, 1)
+    base_values = base.simulate(values, WIDTH)
+    patched_values = patched.simulate(values, WIDTH)
+    unit_values = unit.model.simulate(values, WIDTH)
+    if not logic.prove_equal(base, unit.model, points, args.work, "database_against_base", log):
+        sys.exit("meco_derive.py: the database is not equivalent to the base RTL at the registers")
+    report.say(f"proved: the database equals the base RTL at all {len(points)} points")
+    changed = [point for point in points
+               if base_values[base.points[point]] != patched_values[patched.points[point]]]
+    unchanged = [point for point in points if point not in changed]
+    if not logic.prove_equal(base, patched, unchanged, args.work, "base_against_patched", log):
+        sys.exit("meco_derive.py: a point that simulates unchanged differs in the proof")
+    report.say(f"proved: {len(unchanged)} points keep their function; {len(changed)} differ on simulated inputs:")
+    for point in changed:
+        report.say(f"  {point}")
+
+    # PATCH
+    # Cut points and products are chosen on the simulated inputs and then proved for each point. An input at which
+    # a proof fails joins the simulated ones and the choice is made again.
+    width = WIDTH
+    for attempt in range(REFINE_ROUNDS + 1):
+        mask = (1 << width) - 1
+        patched_values = patched.simulate(values, width)
+        unit_values = unit.model.simulate(values, width)
+        targets = {point: Target(point, unit, patched_values[patched.points[point]], unit_values)
+                   for point in changed if "~" not in point}
+        # Nets between a replaced net and its point take the new function, so they cannot stand for the old one.
+        pool = Pool(unit, unit_values, mask, set().union(*(target.passed for target in targets.values())))
+        cones = {point: cone_network(target, patched, patched_values, pool) for point, target in targets.items()}
+        forms = {point: form_network(target, pool, mask) for point, target in targets.items()}
+        failures = {}
+        for point in sorted(targets):
+            for kind, network in (("cone", cones[point]), ("form", forms[point])):
+                if network is not None:
+                    counterexample = network_counterexample(network, point, unit, patched, args.work, log)
+                    if counterexample is not None:
+                        failures[(point, kind)] = counterexample
+        if not failures:
+            break
+        if attempt == REFINE_ROUNDS:
+            if any(kind == "cone" for _, kind in failures):
+                sys.exit("meco_derive.py: a cut point chosen by simulation still fails its proof")
+            for point, _ in failures:
+                report.say(f"{point}: no product of existing nets passed the proof, so the cone is kept")
+                forms[point] = None
+            break
+        for offset, key in enumerate(sorted(failures)):
+            for name in values:
+                values[name] |= failures[key].get(name, 0) << (width + offset)
+        width += len(failures)
+    report.say(f"every network proved after {attempt} rounds of added inputs ({width} simulated inputs)")
+    library = spare_liberty(cells, spares, args.work)
+
+    # Each point takes the cheaper of its two networks when mapped alone; sharing between points is then
+    # weighed by mapping the three sets whole.
+    mixed = {}
+    for point in sorted(targets):
+        mixed[point] = cones[point]
+        if forms[point] is None:
+            continue
+        cone_cost = map_network({point: cones[point]}, library, spares, cells, pool, args.work, "point", log).cost
+        form_cost = map_network({point: forms[point]}, library, spares, cells, pool, args.work, "point", log).cost
+        if form_cost < cone_cost:
+            mixed[point] = forms[point]
+        report.say(f"{point}: cone {cone_cost:.1f}, old function joined with existing nets {form_cost:.1f}")
+    networks = {
+        "cone": cones,
+        "form": {point: forms[point] or cones[point] for point in targets},
+        "mixed": mixed,
+    }
+    mapped = {}
+    for name, network in networks.items():
+        mapped[name] = map_network(network, library, spares, cells, pool, args.work, name, log)
+        report.say(f"mapped as {name}: {mapped[name].describe()}")
+    choice = min(mapped, key=lambda name: (mapped[name].cost, name))
+    report.say(f"chosen: {choice}")
+    patch = mapped[choice]
+
+    # SPARES AND EDITS
+    edits = Edits(block)
+    patch.place(unit, targets, spares, block, pool.excluded)
+    patch.write_edits(edits, targets, spares)
+    check_edits(unit, patched, points, edits, cells, args.work, log, report)
+    edits.write(args.edits, report, patch, choice, spares)
+    report.close()
+
+
+class Report:
+    def __init__(self, path):
+        self.handle = open(path, "w")
+
+    def say(self, text):
+        print(text)
+        self.handle.write(text + "\n")
+        self.handle.flush()
+
+    def close(self):
+        self.handle.close()
+
+
+def align_points(database, base, patched):
+    """The points of the database model, with each clone of a gate paired with its gate in the RTL models."""
+    for model in (base, patched):
+        for point in database.points:
+            if "~" in point:
+                model.points[point] = model.points[point.split("~")[0]]
+    missing = sorted(set(database.points) ^ set(base.points))
+    if missing or set(base.points) != set(patched.points):
+        sys.exit(f"meco_derive.py: the models do not pair up: {missing[:10]}")
+    return sorted(database.points)
+
+
+# REPLACED NETS
+class Target:
+    """A changed point: the net whose loads move to the new function, and both functions there."""
+
+    def __init__(self, point, unit, new, unit_values):
+        self.point = point
+        self.new = new
+        loads = set(unit.pin_of_point[point])
+        nets = sorted({unit.net_of(instance, pin) for instance, pin in loads})
+        self.passed = set(nets)
+        # Move up through buffers while every load of a net leads to this point only, so that repair buffers
+        # (and the hold delay that they carry) stay in the path.
+        while True:
+            climbed = []
+            for net in nets:
+                driver = unit.driver.get(net)
+                if driver is None or driver[0] == "port" or not is_buffer(unit, driver[0]):
+                    continue
+                input_net = unit.model.nodes[net][1][0]
+                if not set(net_loads(unit.block, net)) <= loads:
+                    continue
+                if all(load in loads or leads_to(unit, load, loads) for load in net_loads(unit.block, input_net)):
+                    climbed.append((net, driver[0]))
+            if not climbed:
+                break
+            for net, buffer in climbed:
+                loads = {load for load in loads if unit.net_of(*load) != net} | {(buffer, "A")}
+            nets = sorted({unit.net_of(instance, pin) for instance, pin in loads})
+            self.passed |= set(nets)
+        # Cloned gates whose enables do not meet in one buffer tree keep a net each, all with the old function.
+        self.net = nets[0]
+        self.passed -= set(nets)
+        self.loads = sorted(loads)
+        self.old = unit_values[self.net]
+        if any(unit_values[net] != self.old for net in nets):
+            sys.exit(f"meco_derive.py: the nets of {point} differ: {nets}")
+        self.nets = {load: unit.net_of(*load) for load in self.loads}
+
+
+def is_buffer(unit, instance_name):
+    master = unit.block.findInst(instance_name).getMaster().getName()
+    cell = unit.cells.get(master)
+    return cell is not None and len(cell["inputs"]) == 1 and list(cell["outputs"].values()) == ["A"]
+
+
+def net_loads(block, net_name):
+    net = block.findNet(net_name)
+    return [("port", bterm.getName()) for bterm in net.getBTerms()] + [
+        (iterm.getInst().getName(), iterm.getMTerm().getName()) for iterm in net.getITerms() if iterm.isInputSignal()]
+
+
+def leads_to(unit, load, loads):
+    instance, pin = load
+    if instance == "port" or not is_buffer(unit, instance):
+        return False
+    output = unit.block.findInst(instance).findITerm("Y").getNet()
+    return output is not None and all(item in loads or leads_to(unit, item, loads)
+                                      for item in net_loads(unit.block, output.getName()))
+
+
+# CUT POINTS
+class Pool:
+    """Nets of the unit's logic in the database, found by their simulated function or its complement."""
+
+    def __init__(self, unit, unit_values, mask, excluded):
+        self.mask = mask
+        self.excluded = excluded
+        self.by_value = {}
+        self.literals = []
+        self.value_of = {}
+        for net in sorted(unit.model.nodes, key=lambda name: (len(name), name)):
+            if net.startswith("$") or net in excluded:
+                continue
+            value = unit_values.get(net)
+            self.value_of[net] = value
+            if value is None or value in (0, mask):
+                continue
+            self.by_value.setdefault(value, net)
+        for value, net in sorted(self.by_value.items(), key=lambda item: (len(item[1]), item[1])):
+            self.literals.append((value, net, False))
+            self.literals.append((value ^ mask, net, True))
+
+    def complement(self, net):
+        value = self.value_of.get(net)
+        if value is None:
+            return None
+        return self.by_value.get(value ^ self.mask)
+
+    def find(self, value):
+        if value in self.by_value:
+            return self.by_value[value], False
+        if value ^ self.mask in self.by_value:
+            return self.by_value[value ^ self.mask], True
+        return None
+
+
+class Network:
+    """A small network over database nets: nodes are (expression, arguments); an argument is a node or a net."""
+
+    def __init__(self):
+        self.nodes = {}
+        self.inputs = set()
+
+    def node(self, expression, arguments):
+        key = "g%d" % len(self.nodes)
+        self.nodes[key] = (expression, arguments)
+        return key
+
+    def net(self, name, inverted=False):
+        self.inputs.add(name)
+        argument = "net:" + name
+        return self.node("~a0", [argument]) if inverted else argument
+
+
+def cone_network(target, patched, patched_values, pool):
+    """The patched RTL's logic of the point, cut wherever a net of the database already has its function."""
+    network = Network()
+    made = {}
+
+    def build(net):
+        if net in made:
+            return made[net]
+        if net in (logic.CONST0, logic.CONST1):
+            made[net] = network.node("0" if net == logic.CONST0 else "~0", [])
+            return made[net]
+        found = pool.find(patched_values[net])
+        if found:
+            made[net] = network.net(*found)
+            return made[net]
+        expression, arguments = patched.nodes[net]
+        if expression is None:
+            sys.exit(f"meco_derive.py: no net of the database carries {net[3:]}")
+        made[net] = network.node(expression, [build(argument) for argument in arguments])
+        return made[net]
+
+    root = build(patched.points[target.point])
+    network.output = root
+    return network
+
+
+def form_network(target, pool, mask):
+    """The new function as the old one joined with a product of existing nets: old | C where the change only adds
+    ones, old & ~C where it only removes them. The product is grown greedily, at most PRODUCT_NETS nets."""
+    old, new = target.old, target.new
+    if old & ~new & mask == 0:
+        operator, low, high = "a0 | a1", new & ~old & mask, new
+    elif new & ~old & mask == 0:
+        operator, low, high = "a0 & ~a1", old & ~new & mask, ~new & mask
+    else:
+        return None
+    covering = [literal for literal in pool.literals if literal[0] & low == low]
+    product = mask
+    chosen = []
+    while product & ~high & mask and len(chosen) < PRODUCT_NETS and covering:
+        best = min(covering, key=lambda literal: (bin(product & literal[0] & ~high & mask).count("1"),
+                                                  bin(literal[0]).count("1"), literal[1], literal[2]))
+        if product & best[0] == product:
+            break
+        product &= best[0]
+        chosen.append(best)
+    if product & ~high & mask:
+        return None
+    network = Network()
+    term = network.net(*chosen[0][1:])
+    for _, net, inverted in chosen[1:]:
+        term = network.node("a0 & a1", [term, network.net(net, inverted)])
+    network.output = network.node(operator, [network.net(target.net), term])
+    return network
+
+
+def network_counterexample(network, point, unit, patched, work, log):
+    model = logic.Model()
+    model.nodes = dict(unit.model.nodes)
+    model.variables = list(unit.model.variables)
+    for key, (expression, arguments) in network.nodes.items():
+        model.nodes["patch:" + key] = (expression, [argument[4:] if argument.startswith("net:") else "patch:" + argument
+                                                    for argument in arguments])
+    output = network.output
+    model.points = {point: output[4:] if output.startswith("net:") else "patch:" + output}
+    return logic.find_counterexample(patched, model, [point], work, "network", log)
+
+
+# MAPPING ONTO SPARES
+class Spares:
+    """Free spare cells by group: a spare is free while its output drives nothing and its inputs are tied."""
+
+    def __init__(self, block):
+        self.block = block
+        self.cells = {}
+        self.ties = {}
+        self.used = set()
+        to_micron = 1.0 / block.getDbUnitsPerMicron()
+        for instance in block.getInsts():
+            match = SPARE_NAME.fullmatch(instance.getName())
+            if not match:
+                continue
+            column, row, kind, _ = match.groups()
+            group = (int(column), int(row))
+            box = instance.getBBox()
+            location = ((box.xMin() + box.xMax()) / 2 * to_micron, (box.yMin() + box.yMax()) / 2 * to_micron)
+            if kind in ("tielo", "tiehi"):
+                self.ties[(group, kind)] = instance.getName()
+                continue
+            master = instance.getMaster().getName()
+            if logic.master_kind(instance.getMaster()) != "logic":
+                continue
+            output = [iterm for iterm in instance.getITerms() if iterm.isOutputSignal()][0]
+            if output.getNet() is not None and len(net_loads(block, output.getNet().getName())):
+                continue
+            # A spare that an earlier change has wired, even with its output still open, is not free.
+            inputs = [iterm.getNet() for iterm in instance.getITerms() if iterm.isInputSignal()]
+            if any(net is None or not driven_by_tie(net) for net in inputs):
+                continue
+            self.cells[instance.getName()] = {"group": group, "master": master, "location": location}
+
+    def masters(self):
+        return {cell["master"] for cell in self.cells.values()}
+
+    def per_group(self):
+        counts = {}
+        for cell in self.cells.values():
+            counts.setdefault(cell["master"], {}).setdefault(cell["group"], 0)
+            counts[cell["master"]][cell["group"]] += 1
+        return {master: max(groups.values()) for master, groups in counts.items()}
+
+    def nearest(self, master, location):
+        best = None
+        for name, cell in sorted(self.cells.items()):
+            if cell["master"] != master or name in self.used:
+                continue
+            distance = abs(cell["location"][0] - location[0]) + abs(cell["location"][1] - location[1])
+            if best is None or distance < best[0]:
+                best = (distance, name)
+        if best is None:
+            sys.exit(f"meco_derive.py: no free spare {master} is left")
+        self.used.add(best[1])
+        return best[1]
+
+
+def driven_by_tie(net):
+    return any(iterm.isOutputSignal() and iterm.getInst().getMaster().getName().startswith("TIE")
+               for iterm in net.getITerms())
+
+
+def spare_weights(spares):
+    """Each spare costs one, and a kind that a group holds fewer of costs a little more, so that the mapper saves
+    cells first and only then the scarce kinds, which would otherwise come from groups further away."""
+    per_group = spares.per_group()
+    most = max(per_group.values())
+    return {master: 1.0 + SCARCITY * (most / count - 1.0) for master, count in per_group.items()}
+
+
+def spare_liberty(cells, spares, work):
+    """A liberty file of the spare masters alone, with the spare weights as areas."""
+    weights = spare_weights(spares)
+    path = os.path.join(work, "spare_cells.lib")
+    masters = sorted(weights)
+    with open(path, "w") as handle:
+        handle.write(cells[masters[0]]["header"] + "\n")
+        for master in masters:
+            body = re.sub(r"\barea\s*:\s*[0-9.]+\s*;", "area : %.2f;" % weights[master],
+                          cells[master]["body"], count=1)
+            handle.write("  cell (%s) {%s}\n" % (master, body))
+        handle.write("}\n")
+    return path
+
+
+class Mapped:
+    """The mapped patch: cells of spare masters between database nets and the points' new functions."""
+
+    def __init__(self, gates, outputs, weights):
+        self.gates = gates          # name to {"master", "inputs": {pin: source}, "output": (pin, net)}
+        self.outputs = outputs      # point to source
+        self.cost = sum(weights[gate["master"]] for gate in gates.values())
+
+    def describe(self):
+        counts = {}
+        for gate in self.gates.values():
+            counts[gate["master"]] = counts.get(gate["master"], 0) + 1
+        return "%d cells, weighted %.1f (%s)" % (len(self.gates), self.cost,
+                                                   ", ".join("%s %d" % item for item in sorted(counts.items())))
+
+    def served(self, name):
+        """The points whose new function the cell is part of."""
+        points = []
+        for point, source in sorted(self.outputs.items()):
+            pending = [source]
+            seen = set()
+            while pending:
+                current = pending.pop()
+                if current == name:
+                    points.append(point)
+                    break
+                if current in self.gates and current not in seen:
+                    seen.add(current)
+                    pending.extend(self.gates[current]["inputs"].values())
+        return points
+
+    def place(self, unit, targets, spares, block, excluded):
+        """Picks for each cell the nearest free spare to the pins that it connects, in a fixed order."""
+        to_micron = 1.0 / block.getDbUnitsPerMicron()
+
+        def location_of_net(net_name):
+            driver = unit.driver.get(net_name)
+            if driver is None:
+                driver = driver_of(block, net_name)
+            if driver[0] == "port":
+                box = block.findBTerm(driver[1]).getBBox()
+            else:
+                box = block.findInst(driver[0]).getBBox()
+            return ((box.xMin() + box.xMax()) / 2 * to_micron, (box.yMin() + box.yMax()) / 2 * to_micron)
+
+        def location_of_instance(name):
+            box = block.findInst(name).getBBox()
+            return ((box.xMin() + box.xMax()) / 2 * to_micron, (box.yMin() + box.yMax()) / 2 * to_micron)
+
+        anchors = {name: [] for name in self.gates}
+        neighbours = {name: [] for name in self.gates}
+        for name, gate in self.gates.items():
+            for source in gate["inputs"].values():
+                if source.startswith("net:"):
+                    anchors[name].append(location_of_net(source[4:]))
+                elif source in self.gates:
+                    neighbours[name].append(source)
+                    neighbours[source].append(name)
+        for point, source in self.outputs.items():
+            if source in self.gates:
+                anchors[source].extend(location_of_instance(instance) for instance, _ in targets[point].loads
+                                       if instance != "port")
+        position = {}
+        for name in self.gates:
+            points = anchors[name] or [(0.0, 0.0)]
+            position[name] = (sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points))
+        for _ in range(20):
+            for name in sorted(self.gates):
+                points = anchors[name] + [position[other] for other in neighbours[name]]
+                if points:
+                    position[name] = (sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points))
+        self.spare = {}
+        for name in sorted(self.gates, key=lambda item: (-len(anchors[item]), int(item[1:]))):
+            self.spare[name] = spares.nearest(self.gates[name]["master"], position[name])
+        self.position = position
+
+        # A signal that buffers copy (the reset tree, repair buffers) is taken from the copy nearest each spare, so
+        # that no one copy gathers the patch's loads from far away.
+        copies = buffer_copies(unit, excluded)
+        for name, gate in sorted(self.gates.items()):
+            spare_x, spare_y = spares.cells[self.spare[name]]["location"]
+            for pin, source in sorted(gate["inputs"].items()):
+                if not source.startswith("net:"):
+                    continue
+
+                def distance(net):
+                    x, y = location_of_net(net)
+                    return (abs(x - spare_x) + abs(y - spare_y), net)
+
+                gate["inputs"][pin] = "net:" + min(copies.get(source[4:], [source[4:]]), key=distance)
+
+    def write_edits(self, edits, targets, spares):
+        net_of_gate = {}
+        for name in self.gates:
+            current = edits.net_of(self.spare[name], self.gates[name]["output"][0])
+            net_of_gate[name] = current or "meco_%s" % self.spare[name]
+        for name in sorted(self.gates, key=lambda item: int(item[1:])):
+            gate = self.gates[name]
+            spare = self.spare[name]
+            cell = spares.cells[spare]
+            pin, _ = gate["output"]
+            edits.comment(f"{spare} ({gate['master']}) {describe_gate(gate, self.spare)}, "
+                          f"for {', '.join(self.served(name))}")
+            if edits.net_of(spare, pin) is None:
+                edits.new_net(net_of_gate[name])
+                edits.connect(spare, pin, net_of_gate[name])
+            for input_pin, source in sorted(gate["inputs"].items()):
+                current = edits.net_of(spare, input_pin)
+                if source == "const:0" and current is not None and edits.driven_by_tie(current, "TIELO"):
+                    continue
+                edits.disconnect(spare, input_pin, current)
+                if source.startswith("net:"):
+                    edits.connect(spare, input_pin, source[4:])
+                elif source in self.gates:
+                    edits.connect(spare, input_pin, net_of_gate[source])
+                else:
+                    kind = "tielo" if source == "const:0" else "tiehi"
+                    edits.connect(spare, input_pin, edits.tie_net(spares.ties[(cell["group"], kind)]))
+        for point, source in sorted(self.outputs.items()):
+            target = targets[point]
+            net = net_of_gate[source] if source in self.gates else source[4:]
+            edits.comment(f"{point}: its loads on {', '.join(sorted(set(target.nets.values())))} move to {net}")
+            for instance, pin in target.loads:
+                edits.disconnect(instance, pin, target.nets[(instance, pin)])
+                edits.connect(instance, pin, net)
+
+
+def describe_gate(gate, spare_of):
+    parts = []
+    for pin, source in sorted(gate["inputs"].items()):
+        parts.append("%s=%s" % (pin, spare_of.get(source, source[4:] if source.startswith("net:") else source)))
+    return " ".join(parts)
+
+
+def buffer_copies(unit, excluded):
+    """Nets of the unit's logic grouped by the net that their buffer chain starts from."""
+    groups = {}
+    for net, (expression, arguments) in unit.model.nodes.items():
+        if net.startswith("$") or net in excluded:
+            continue
+        root = net
+        while True:
+            expression, arguments = unit.model.nodes[root]
+            if expression != "a0" or arguments[0].startswith("$"):
+                break
+            root = arguments[0]
+        groups.setdefault(root, []).append(net)
+    return {net: sorted(group) for group in groups.values() for net in group}
+
+
+def driver_of(block, net_name):
+    net = block.findNet(net_name)
+    for iterm in net.getITerms():
+        if iterm.isOutputSignal():
+            return (iterm.getInst().getName(), iterm.getMTerm().getName())
+    return ("port", net.getBTerms()[0].getName())
+
+
+def map_network(networks, library, spares, cells, pool, work, tag, log):
+    """Maps every point's network at once with ABC onto the spare masters and reads the cells back."""
+    inputs = sorted(set().union(*(network.inputs for network in networks.values())))
+    input_index = {net: index for index, net in enumerate(inputs)}
+    points = sorted(networks)
+    source = os.path.join(work, f"patch_{tag}.v")
+    with open(source, "w") as handle:
+        ports = ["i%d" % index for index in range(len(inputs))] + ["o%d" % index for index in range(len(points))]
+        handle.write("module patch (%s);\n" % ", ".join(ports))
+        for index in range(len(inputs)):
+            handle.write(f"  input i{index};\n")
+        for index, point in enumerate(points):
+            network = networks[point]
+            handle.write(f"  output o{index};\n")
+
+            def name(argument):
+                return "i%d" % input_index[argument[4:]] if argument.startswith("net:") else "p%d_%s" % (index, argument)
+
+            for key, (expression, arguments) in network.nodes.items():
+                text = expression
+                for position in reversed(range(len(arguments))):
+                    text = re.sub(r"\ba%d\b" % position, name(arguments[position]), text)
+                handle.write(f"  wire p{index}_{key} = {text};\n")
+            handle.write(f"  assign o{index} = {name(network.output)};\n")
+        handle.write("endmodule\n")
+    netlist = os.path.join(work, f"patch_{tag}.json")
+    script = (f"read_verilog {source}; synth -flatten -top patch -noabc; abc -liberty {library}; "
+              f"opt_clean -purge; write_json {netlist}")
+    logic.run(["yosys", "-q", "-l", os.path.join(work, f"patch_{tag}.log"), "-p", script], log)
+    with open(netlist) as handle:
+        module = json.load(handle)["modules"]["patch"]
+    source_of_bit = {}
+    for index, net in enumerate(inputs):
+        source_of_bit[module["ports"]["i%d" % index]["bits"][0]] = "net:" + net
+    gates = {}
+    masters = spares.masters()
+    for cell_name, cell in sorted(module["cells"].items()):
+        if cell["type"] not in masters:
+            sys.exit(f"meco_derive.py: the mapper used {cell['type']}, which is not a spare")
+        pin = next(iter(cells[cell["type"]]["outputs"]))
+        source_of_bit[cell["connections"][pin][0]] = "g%d" % len(gates)
+        gates["g%d" % len(gates)] = {"master": cell["type"], "connections": cell["connections"],
+                                     "output": (pin, cell["connections"][pin][0])}
+    source_of_bit["0"] = "const:0"
+    source_of_bit["1"] = "const:1"
+    for gate in gates.values():
+        gate["inputs"] = {pin: source_of_bit[bits[0]] for pin, bits in gate["connections"].items()
+                          if pin in cells[gate["master"]]["inputs"]}
+    outputs = {point: source_of_bit[module["ports"]["o%d" % index]["bits"][0]]
+               for index, point in enumerate(points)}
+
+    # The mapper sees each net alone, so it inverts a net whose complement the database already has.
+    replaced = {}
+    for name, gate in sorted(gates.items(), key=lambda item: int(item[0][1:])):
+        source = gate["inputs"][cells[gate["master"]]["inputs"][0]] if len(gate["inputs"]) == 1 else None
+        function = re.sub(r"[() ]", "", cells[gate["master"]]["outputs"][gate["output"][0]])
+        if source and source.startswith("net:") and function == "~A":
+            complement = pool.complement(source[4:])
+            if complement:
+                replaced[name] = "net:" + complement
+    for name in replaced:
+        del gates[name]
+    for gate in gates.values():
+        gate["inputs"] = {pin: replaced.get(source, source) for pin, source in gate["inputs"].items()}
+    outputs = {point: replaced.get(source, source) for point, source in outputs.items()}
+    constant = sorted(point for point, source in outputs.items() if source.startswith("const:"))
+    if constant:
+        sys.exit(f"meco_derive.py: the new function of {constant[0]} is a constant, which the edits do not handle")
+    return Mapped(gates, outputs, spare_weights(spares))
+
+
+# EDITS
+class Edits:
+    """Database edits, kept in order, with the nets whose pin lists they change."""
+
+    def __init__(self, block):
+        self.block = block
+        self.lines = []
+        self.changed = set()
+        self.created = []
+        self.constant = {}
+        self.state = {}
+
+    def net_of(self, instance, pin):
+        if (instance, pin) in self.state:
+            return self.state[(instance, pin)]
+        net = self.block.findInst(instance).findITerm(pin).getNet()
+        return net.getName() if net else None
+
+    def driven_by_tie(self, net_name, prefix):
+        driver = driver_of(self.block, net_name)
+        return driver[0] != "port" and self.block.findInst(driver[0]).getMaster().getName().startswith(prefix)
+
+    def tie_net(self, tie_instance):
+        net = self.block.findInst(tie_instance).findITerm("H" if "tiehi" in tie_instance else "L").getNet()
+        if net is not None:
+            return net.getName()
+        name = "meco_" + tie_instance
+        if name not in self.created:
+            self.new_net(name)
+            self.connect(tie_instance, "H", name)
+            self.constant[name] = logic.CONST1
+        return name
+
+    def comment(self, text):
+        self.lines.append("")
+        self.lines.append("# " + text)
+
+    def new_net(self, name):
+        if self.block.findNet(name) is not None:
+            sys.exit(f"meco_derive.py: net {name} exists already")
+        self.created.append(name)
+        self.lines.append("meco_net {%s}" % name)
+
+    def connect(self, instance, pin, net):
+        self.state[(instance, pin)] = net
+        self.changed.add(net)
+        self.lines.append("meco_connect {%s} %s {%s}" % (instance, pin, net))
+
+    def disconnect(self, instance, pin, net):
+        if net is None:
+            return
+        self.state[(instance, pin)] = None
+        self.changed.add(net)
+        self.lines.append("meco_disconnect {%s} %s {%s}" % (instance, pin, net))
+
+    def write(self, path, report, patch, choice, spares):
+        counts = {}
+        for gate in patch.gates.values():
+            counts[gate["master"]] = counts.get(gate["master"], 0) + 1
+        changed = sorted(self.changed)
+        with open(path, "w") as handle:
+            handle.write("# SUMMARY\n")
+            handle.write(f"# Spare cells used: {len(patch.gates)} ({choice} mapping)\n")
+            for master, count in sorted(counts.items()):
+                handle.write(f"#   {master} {count}\n")
+            handle.write(f"# Nets whose pin list changes: {len(changed)}\n")
+            for net in changed:
+                handle.write(f"#   {net}\n")
+            handle.write("\n".join(self.lines) + "\n")
+        report.say(f"spare cells used: {len(patch.gates)}")
+        for master, count in sorted(counts.items()):
+            report.say(f"  {master} {count}")
+        report.say("spare, wanted at (um), placed at (um), distance (um):")
+        for name in sorted(patch.gates, key=lambda item: int(item[1:])):
+            x, y = patch.position[name]
+            spare_x, spare_y = spares.cells[patch.spare[name]]["location"]
+            report.say(f"  {patch.spare[name]:24s} ({x:6.1f}, {y:6.1f}) ({spare_x:6.1f}, {spare_y:6.1f}) "
+                       f"{abs(spare_x - x) + abs(spare_y - y):5.1f}")
+        groups = {spares.cells[spare]["group"] for spare in patch.spare.values()}
+        report.say(f"spare groups used: {len(groups)}")
+        report.say(f"nets whose pin list changes: {len(changed)}")
+        for net in changed:
+            report.say(f"  {net}")
+
+
+# CHECK BEFORE WRITING
+def check_edits(unit, patched, points, edits, cells, work, log, report):
+    """Applies the edits to the database model and proves every point against the patched RTL."""
+    model = logic.Model()
+    model.nodes = dict(unit.model.nodes)
+    model.variables = list(unit.model.variables)
+    model.points = dict(unit.model.points)
+    for net, constant in edits.constant.items():
+        model.nodes[net] = ("a0", [constant])
+    pins_of_instance = {}
+    for (instance, pin), net in edits.state.items():
+        pins_of_instance.setdefault(instance, {})[pin] = net
+
+    # Logic cells whose pins moved get their functions again, with the new nets.
+    for instance, pins in sorted(pins_of_instance.items()):
+        master = unit.block.findInst(instance).getMaster().getName()
+        if master not in cells:
+            continue
+        cell = cells[master]
+        arguments = [pins.get(pin, unit.net_of(instance, pin)) for pin in cell["inputs"]]
+        for pin, function in cell["outputs"].items():
+            output = pins.get(pin, unit.net_of(instance, pin))
+            if output is None:
+                continue
+            expression = function
+            for index, input_pin in enumerate(cell["inputs"]):
+                expression = re.sub(r"\b%s\b" % input_pin, "a%d" % index, expression)
+            model.nodes[output] = (expression, arguments)
+    for net in sorted({net for _, arguments in model.nodes.values() for net in arguments} - set(model.nodes)):
+        trace_into(unit, model, net)
+
+    # Registers and gates whose pins moved.
+    for (instance, pin), net in edits.state.items():
+        point = unit.point_of_pin.get((instance, pin))
+        if point is None:
+            continue
+        if net is None:
+            sys.exit(f"meco_derive.py: the edits leave {instance}/{pin} open")
+        old = unit.net_of(instance, pin)
+        for key in [key for key in model.points if key == point or key.startswith(point + "~")]:
+            if model.points[key] == old:
+                model.points[key] = net
+    if not logic.prove_equal(patched, model, points, work, "edited_against_patched", log):
+        sys.exit("meco_derive.py: the edited database model is not equivalent to the patched RTL")
+    report.say(f"proved: the edited database model equals the patched RTL at all {len(points)} points")
+
+
+def trace_into(unit, model, net):
+    saved = unit.model
+    unit.model = model
+    pending = [net]
+    while pending:
+        name = pending.pop()
+        if name not in model.nodes:
+            pending.extend(unit.trace(name))
+    unit.model = saved
+
+
+if __name__ == "__main__":
+    main()
