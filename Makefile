@@ -4,10 +4,11 @@ SHELL := /bin/bash
 PYTHON ?= python3
 CONFIG := signoff/compositor.toml
 ECO_CONFIG := signoff/compositor_eco.toml
+MECO_CONFIG := signoff/compositor_meco.toml
 NUM_CORES ?= 8
 
 .PHONY: report-excerpts all test model-test bench coverage mutants early check-floorplan check-floorplan-selftest signoff signoff-run \
-  signoff-own-checks signoff-eco-run clean
+  signoff-own-checks signoff-eco-run signoff-second-line clean
 
 all: test
 
@@ -50,19 +51,28 @@ vt-share: place
 # checks on the routed design. With -k every check runs even when an earlier one fails, and the target then fails.
 # The block is one flat level, so there is no flat timing across a hierarchy to check.
 # Two lines side by side and no more: the frozen database's sign-off beside the kit-update ECO, which starts from
-# the same routed database in a build folder of its own; then the ECO's sign-off beside the own checks of both
-# databases; then the hand-off views of both. The release run of 3aaa4e3 ran both sign-offs at 12 cores each beside
-# the ECO on 15 cores, and its ECO sign-off failed the rtl item there, which passed on the same database run alone
-# (runs release-1 and rel1-eco-rtl). The ECO's sessions keep their pinned thread count, so their results do not
+# the same routed database in a build folder of its own; then the kit-update ECO's sign-off beside the own checks of
+# both databases, the metal-only ECO on the kit-update database and its own checks; then the metal-only ECO's
+# sign-off beside the hand-off views of all three. The release run of 3aaa4e3 ran both sign-offs at 12 cores each
+# beside the ECO on 15 cores, and its ECO sign-off failed the rtl item there, which passed on the same database run
+# alone (runs release-1 and rel1-eco-rtl). The ECO's sessions keep their pinned thread count, so their results do not
 # depend on the load.
 SIGNOFF_JOBS ?= 7
 
 signoff: finish
 	status=0; \
 	$(MAKE) -k -j 2 signoff-run kit-eco-finish || status=1; \
-	$(MAKE) -k -j 2 signoff-eco-run signoff-own-checks kit-eco-checks || status=1; \
-	$(MAKE) -k handoff || status=1; \
-	$(MAKE) -k impl-facts impl-facts-eco || status=1; \
+	$(MAKE) -k -j 2 signoff-eco-run signoff-second-line || status=1; \
+	$(MAKE) -k -j 2 signoff-meco-run handoff || status=1; \
+	$(MAKE) -k impl-facts impl-facts-eco impl-facts-meco || status=1; \
+	exit $$status
+
+# Beside the kit-update ECO's sign-off, one after another.
+signoff-second-line:
+	status=0; \
+	$(MAKE) -k signoff-own-checks || status=1; \
+	$(MAKE) -k kit-eco-checks || status=1; \
+	$(MAKE) -k meco-checks meco-synth || status=1; \
 	exit $$status
 
 signoff-run:

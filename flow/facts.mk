@@ -9,7 +9,7 @@ IMPL_FACTS_OUT ?= $(FLOW_BUILD)/reports/impl_facts
 IMPL_FACTS_RUN = $(FLOW_BACKEND_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/scripts/impl_facts.tcl FLOW_CHECK_DB=$(IMPL_FACTS_DB) \
   IMPL_FACTS_SPEF=$(IMPL_FACTS_SPEF)
 
-.PHONY: impl-facts impl-facts-eco
+.PHONY: impl-facts impl-facts-eco impl-facts-meco
 
 # One corner a session, because with both corners loaded the timer mixes their delays.
 impl-facts: $(FLOW_FAST_SRAM_LIB)
@@ -34,3 +34,10 @@ impl-facts-eco:
 	  IMPL_FACTS_POWER_TSV=$(FLOW_ROOT)/build/signoff/compositor_eco/power/instances.tsv \
 	  IMPL_FACTS_SIGNOFF_REPORT=$(FLOW_ROOT)/build/signoff/compositor_eco/report.json \
 	  IMPL_FACTS_OUT=$(ECO_BUILD)/reports/impl_facts
+
+# The metal-only ECO's database, beside its own sign-off run.
+impl-facts-meco:
+	$(MAKE) --no-print-directory impl-facts IMPL_FACTS_DB=$(MECO_BUILD)/6_final.odb IMPL_FACTS_SPEF=$(MECO_BUILD)/6_final.spef \
+	  IMPL_FACTS_POWER_TSV=$(FLOW_ROOT)/build/signoff/compositor_meco/power/instances.tsv \
+	  IMPL_FACTS_SIGNOFF_REPORT=$(FLOW_ROOT)/build/signoff/compositor_meco/report.json \
+	  IMPL_FACTS_OUT=$(MECO_BUILD)/reports/impl_facts

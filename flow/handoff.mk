@@ -1,12 +1,15 @@
 # HAND-OFF VIEWS
 # The views for chip integration are written from each final routed database, the frozen one into
-# build/compositor/handoff and the ECO's into build/eco/handoff, where the session extracts with the kit update's
-# rules. They are outputs, not stages, so a plain dependency on the database redoes them. A view that is missing or
+# build/compositor/handoff, the kit-update ECO's into build/eco/handoff and the metal-only ECO's into build/meco/handoff,
+# where the sessions extract with the kit update's rules. They are outputs, not stages, so a plain dependency on the database redoes them. A view that is missing or
 # empty fails the target.
 HANDOFF_OF ?= frozen
 ifeq ($(HANDOFF_OF),eco)
 HANDOFF_BUILD = $(ECO_BUILD)
 HANDOFF_ORFS = $(ECO_ORFS)
+else ifeq ($(HANDOFF_OF),meco)
+HANDOFF_BUILD = $(MECO_BUILD)
+HANDOFF_ORFS = $(MECO_ORFS)
 else
 HANDOFF_BUILD = $(FLOW_BUILD)
 HANDOFF_ORFS = $(FLOW_BACKEND_ORFS)
@@ -24,15 +27,18 @@ HANDOFF_LIB_FILES_slow = $$(WC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)
 HANDOFF_LIB_FILES_typical = $$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)
 HANDOFF_LIB_FILES_fast = $$(BC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)
 
-.PHONY: handoff handoff-frozen handoff-eco handoff-views
+.PHONY: handoff handoff-frozen handoff-eco handoff-meco handoff-views
 
-handoff: handoff-frozen handoff-eco
+handoff: handoff-frozen handoff-eco handoff-meco
 
 handoff-frozen: finish
 	$(MAKE) --no-print-directory handoff-views HANDOFF_OF=frozen
 
 handoff-eco: kit-eco-finish
 	$(MAKE) --no-print-directory handoff-views HANDOFF_OF=eco
+
+handoff-meco: meco-finish
+	$(MAKE) --no-print-directory handoff-views HANDOFF_OF=meco
 
 handoff-views: $(HANDOFF_DIR)/compositor.gds $(HANDOFF_VIEWS) $(HANDOFF_DIR)/compositor_shift.sdc $(HANDOFF_LIBS) \
   $(HANDOFF_DIR)/compositor_scan_chains.json

@@ -68,8 +68,11 @@ barred-listing: kit-update
 	$(BARRED_RUN) FLOW_CHECK_DB=$(BARRED_DB) BARRED_LISTING=$(BARRED_LISTING) \
 	  RUN_SCRIPT=$(FLOW_ROOT)/scripts/barred_count.tcl RUN_LOG_NAME_STEM=barred_count > /dev/null
 
+BARRED_PENDING_KEY ?= barred-cells
+
 barred-count: barred-listing
-	$(BARRED_JUDGE) --listing $(BARRED_LISTING) --report $(KIT_UPDATE_DIR)/barred_count.rpt --pending $(PENDING_FILE)
+	$(BARRED_JUDGE) --listing $(BARRED_LISTING) --report $(KIT_UPDATE_DIR)/barred_count.rpt --pending $(PENDING_FILE) \
+	  --pending-key $(BARRED_PENDING_KEY)
 
 # The copy of BARRED_DB has one instance swapped to a barred twin. The judge must fail on it and list that instance,
 # and must fail on a missing listing and on one cut short.

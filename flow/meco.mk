@@ -87,3 +87,75 @@ meco-prove: meco-apply
 	  --before $(MECO_INPUT_DB) $(MECO_MODEL_ARGS) --work $(MECO_BUILD)/prove \
 	  --report $(MECO_BUILD)/reports/meco_prove.rpt > $(MECO_BUILD)/logs/8_3_meco_prove.log 2>&1
 	head -2 $(MECO_BUILD)/reports/meco_prove.rpt
+
+# ROUTE
+# The nets whose pin lists the edits changed are routed in a scratch copy of the block cut to a window around them,
+# where every other net keeps its wire as an obstacle and has no guide, and scripts/meco_splice.py copies their wires
+# into the edited database (flow/scripts/meco_route.tcl). Neither session extracts. The router's thread count is
+# pinned, so that the wires do not depend on the machine's load.
+MECO_ROUTE_THREADS = 3
+MECO_WINDOW_MARGIN_UM = 5
+MECO_DROUTE_END_ITER = 64
+MECO_ORFS_BASE = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(FLOW_DIR)/config.mk \
+  WORK_HOME=$(MECO_BUILD) \
+  RESULTS_DIR=$(MECO_BUILD) \
+  LOG_DIR=$(MECO_BUILD)/logs \
+  REPORTS_DIR=$(MECO_BUILD)/reports \
+  OBJECTS_DIR=$(MECO_BUILD)/objects \
+  DONT_USE_CELLS="$(FLOW_DONT_USE)" \
+  LAYER_PARASITICS_FILE=$(KIT_UPDATE_DIR)/setRC.tcl \
+  RCX_RULES=$(KIT_UPDATE_DIR)/rcx_patterns.rules \
+  $(FLOW_ORFS_ARGS)
+MECO_ORFS = $(MECO_ORFS_BASE) NUM_CORES=$(FLOW_THREADS)
+MECO_ROUTE_ARGS = MECO_EDITED_DB=$(MECO_BUILD)/meco_edited.odb MECO_NETS=$(MECO_NETS) \
+  MECO_ROUTED_DB=$(MECO_BUILD)/5_route.odb MECO_SCRATCH_DB=$(MECO_BUILD)/meco_scratch.odb \
+  MECO_WINDOW_MARGIN=$(MECO_WINDOW_MARGIN_UM) MECO_DROUTE_END_ITER=$(MECO_DROUTE_END_ITER) \
+  MECO_ROUTE_REPORT=$(MECO_BUILD)/reports/meco_route.rpt MECO_DRC_REPORT=$(MECO_BUILD)/reports/meco_route_drc.rpt \
+  MECO_ANTENNA_REPORT=$(MECO_BUILD)/reports/meco_antenna.rpt
+
+.PHONY: meco meco-route meco-finish meco-checks signoff-meco-run
+
+meco-route: meco-prove
+	rm -f $(MECO_BUILD)/5_route.odb $(MECO_BUILD)/reports/meco_route.rpt
+	$(MECO_ORFS_BASE) NUM_CORES=$(MECO_ROUTE_THREADS) run RUN_SCRIPT=$(FLOW_DIR)/scripts/meco_route.tcl \
+	  RUN_LOG_NAME_STEM=8_4_meco_route $(MECO_ROUTE_ARGS)
+	$(MECO_ORFS_BASE) NUM_CORES=$(MECO_ROUTE_THREADS) run RUN_SCRIPT=$(FLOW_DIR)/scripts/meco_splice.py \
+	  RUN_LOG_NAME_STEM=8_5_meco_splice $(MECO_ROUTE_ARGS)
+	cp $(ECO_BUILD)/6_final.sdc $(MECO_BUILD)/5_route.sdc
+
+# FINISHING
+# The stock steps extract and stream with the update's layer RC and rules, as for the kit-update ECO, and the step
+# stops if the GDS merge joins a path.
+meco-finish: meco-route
+	mkdir -p $(MECO_BUILD)/objects
+	cp -r $(ECO_BUILD)/objects/. $(MECO_BUILD)/objects/
+	$(MECO_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+	if grep -q "Joining path" $(MECO_BUILD)/logs/6_1_merge.log; then \
+	  echo "meco-finish: the GDS merge joined paths, so the GDS differs from the database:"; \
+	  grep "Joining path" $(MECO_BUILD)/logs/6_1_merge.log; exit 1; \
+	fi
+
+meco: meco-finish
+
+# OWN CHECKS
+# The spare check lists the spares in use, the barred-cell count, the clock-tree check and the SLVT share, each with
+# its own row in the pending list while it misses.
+meco-checks: meco-finish
+	status=0; \
+	$(MAKE) -j1 --no-print-directory spare-check SPARE_CHECK_DB=$(MECO_BUILD)/6_final.odb SPARE_CHECK_ARGS=--in-use \
+	  SPARE_CHECK_KEY=meco-spare-cells || status=1; \
+	$(MAKE) -j1 --no-print-directory barred-count BARRED_DB=$(MECO_BUILD)/6_final.odb \
+	  BARRED_LISTING=$(MECO_BUILD)/reports/barred_listing.txt BARRED_PENDING_KEY=meco-barred-cells || status=1; \
+	$(MAKE) -j1 --no-print-directory clock-tree-arrivals CLOCK_TREE_DB=$(MECO_BUILD)/6_final.odb \
+	  CLOCK_TREE_SPEF=$(MECO_BUILD)/6_final.spef CLOCK_TREE_ARRIVALS=$(MECO_BUILD)/reports/clock_tree_arrivals.txt \
+	  CLOCK_TREE_LOG_STEM=clock_tree_check_meco && \
+	$(CLOCK_TREE_JUDGE) --arrivals $(MECO_BUILD)/reports/clock_tree_arrivals.txt \
+	  --max-insertion-ps $(CLOCK_TREE_MAX_INSERTION_PS) --max-skew-ps $(CLOCK_TREE_MAX_SKEW_PS) \
+	  --report $(MECO_BUILD)/reports/clock_tree.rpt --pending $(PENDING_FILE) --pending-key meco-clock-tree || status=1; \
+	$(CHECKS_OPENROAD_PYTHON) $(CHECKS_DIR)/vt_share.py $(MECO_BUILD)/6_final.odb --pending $(PENDING_FILE) \
+	  --pending-key meco-vt-share || status=1; \
+	exit $$status
+
+signoff-meco-run: meco-finish meco-synth
+	signoff run $(MECO_CONFIG) -j $(SIGNOFF_JOBS) --record
