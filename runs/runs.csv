@@ -57,5 +57,5 @@ whatif-4,2026-12-23,6d6eb18,e897592,kit-update what-if on respin-3's finished da
 ci-16,2026-12-23,6d6eb18,ce4dec9,CI from a clean clone of the release 1.1 flow with the clock-detour split (passed; 841 s),-,-,-,-,-,,,,,,,ci-16.rst
 release-4,2026-12-23,6d6eb18,cc9eac8,make signoff from a clean clone (release 1.1): frozen database (SIGNOFF PASS; 28 passed),+9.9,0.0,,,+6.1 (fast),0,0,12386,56.31,85265,22.52,release-4.rst
 release-4-eco,2026-12-23,6d6eb18,cc9eac8,make signoff from a clean clone (release 1.1): kit-update ECO database by 36 flavour swaps (SIGNOFF PASS; 29 passed; nets rerouted 0),+12.0 (update),0.0,,,+6.4 (fast; update),,0,12386,56.31,85265,22.55,release-4.rst
-meco-1,2026-12-23,6d6eb18,ea5ee61,metal-only ECO edits derived applied and proved (no route; placed database with spares and a routed copy with fake spares): 41 spare cells and 139 nets with changed pins,,,,,,,,,,,,meco-1.rst
-meco-route-1,2026-12-23,6d6eb18,fb88e56,metal-only ECO route of scratch edits on release-4's kit-update database (8 and 12 changed nets; no other net rerouted),,,,,,,0,,,,,meco-route-1.rst
+meco-1,2026-12-23,6d6eb18,60bafc4,metal-only ECO edits derived applied and proved (no route; placed database with spares and a routed copy with fake spares): 41 spare cells and 139 nets with changed pins,,,,,,,,,,,,meco-1.rst
+meco-route-1,2026-12-23,6d6eb18,008650b,metal-only ECO route of scratch edits on release-4's kit-update database (8 and 12 changed nets; no other net rerouted),,,,,,,0,,,,,meco-route-1.rst
