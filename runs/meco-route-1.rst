@@ -45,7 +45,7 @@ minutes a pass. That run was not taken to its end.
 Try 5 routed edit A again with the committed scripts through ``make meco-route``: session 170 s, 2 min 57 s in all,
 0 violations, and the same wire data for all 8 nets as try 3.
 
-Tries 3 and 4 are the stage now in ``flow/eco.mk`` (``make meco-route``). ``meco_route.tcl`` routes in the scratch
+Tries 3 and 4 are the stage now in ``flow/meco.mk`` (``make meco-route``). ``meco_route.tcl`` routes in the scratch
 block and writes it. ``meco_splice.py`` copies each changed net's wire into the edited database with
 ``dbWire.append``, checks that the copy has the routed wire's shapes, and writes the result. No session extracts
 parasitics.
