@@ -366,6 +366,52 @@ power. The floorplan, macro placement, pins, power grid and clock trunk are our 
 lanes by instance name. A floorplan check script holds the placed design to the utilization, keep-outs, pin sides,
 macro orientation, scan chains and routing layers.
 
+Spare cells
+~~~~~~~~~~~
+
+The base layers carry spare cells, so that a later change of function can be made in metal and vias alone. Before
+global placement, ``flow/scripts/spare_cells.tcl`` lays a grid over the core with the largest pitch that divides it
+into steps of at most 20 um (17 x 9 cells of 19.008 um x 18.000 um) and puts one group into each grid cell that rows
+cover for at least a fifth: the south band, the channels between the SRAMs, the centre gap and the west and east
+margins. Each cell of a group goes to the free site nearest the grid cell's centre, so a group fills a few rows
+around it, and the group is locked before the placer runs. With a group at most 13.1 um from any point of its grid
+cell, every logic cell has one within 15 um.
+
+.. list-table:: Spare group
+   :header-rows: 1
+   :widths: 40 12 48
+
+   * - cell
+     - count
+     - connection
+   * - NAND2x1, NOR2x1
+     - 4 each
+     - inputs on the group's TIELO, output open
+   * - INVx1
+     - 2
+     - the same
+   * - AOI21x1, OAI21x1, AO22x1, XOR2x1, BUFx2
+     - 1 each
+     - the same
+   * - SDFHx1
+     - 1
+     - D on the TIELO, SE on ``scan_en``, clock and chain as below
+   * - TIELOx1, TIEHIx1
+     - 1 each
+     - the TIEHI output is free for a change that needs a one
+
+Every spare is LVT and of a kind that both the platform and the kit update allow. The spare flop takes the clock of
+most of the 16 registers nearest to it (``flow/scripts/spare_clock.tcl``, at the chain stitch), so the tree builder
+hangs it on a leaf of those registers, and it is stitched into the chains like any other flop. An unclocked spare
+flop would fail ``check_setup`` and the sign-off's constrained check, and one put to use later would be unscanned.
+The combinational spares and their tie nets are marked dont_touch after the supplies are connected (a dont_touch cell
+is skipped by global connection), so repair leaves them alone. The spare flops are not marked, because the tree
+builder stops on a dont_touch flop (ODB-0370). The flavour ECOs skip every ``spare_*`` cell, and
+``checks/spare_cells.py`` fails a database in which a spare has another master, a missing member or an input off its
+tie net. It also gives the readiness figures: spare gates and flops in every 40 um x 40 um window of the logic area
+(windows in 10 um steps whose rows cover at least half of them), against an aim of 30 gates and 4 flops, and the
+largest distance from a logic cell to a group.
+
 Clocks
 ------
 
@@ -580,8 +626,10 @@ timing.
 
 Hold and slew are repaired at global route, hold with 10 ps of margin and slew to 30% below the 0.32 ns limit,
 because the routed wires come out slower than their estimate there. The last few picoseconds of hold are mended on
-the routed database by the hold ECO, which swaps cells on a missing path one threshold flavour slower (SLVT to LVT,
-LVT to RVT) until the path has 4 ps, and keeps 2 ps of setup on every path it slows. In this kit the three flavours
+the routed database by the hold ECO, which first swaps cells on each path under 15 ps of setup one flavour faster, and
+then swaps cells on a missing hold path one flavour slower (SLVT to LVT, LVT to RVT) until the path has 6 ps, keeping
+10 ps of setup on every path it slows. The global-route repair stops at 0 ps of setup, and release 1.1's frozen
+database signed off at +9.9 ps. In this kit the three flavours
 of a cell differ only in their implant layer, so no wire moves. The ECO times one corner a session, as the sign-off
 does, because the port delays refer to the register nearest each corner's mean clock arrival.
 

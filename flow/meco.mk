@@ -64,7 +64,7 @@ MECO_NETS = $(MECO_BUILD)/meco_nets.txt
 # The kit-update ECO builds the start database; a trial on another database sets MECO_AFTER empty.
 MECO_AFTER ?= kit-eco-finish
 
-.PHONY: meco-derive meco-apply meco-prove
+.PHONY: meco-derive meco-bound meco-apply meco-prove
 
 meco-derive: $(MECO_AFTER) meco-source
 	mkdir -p $(MECO_BUILD)/reports $(MECO_BUILD)/logs
@@ -75,6 +75,11 @@ meco-derive: $(MECO_AFTER) meco-source
 	sed -n '/^# Nets whose pin list changes: /,/^[^#]/s/^#   \(\S\+\)$$/\1/p' $(MECO_EDITS) > $(MECO_NETS)
 	test "$$(wc -l < $(MECO_NETS))" -eq "$$(sed -n 's/^# Nets whose pin list changes: \([0-9]*\)$$/\1/p' $(MECO_EDITS))"
 	@echo "meco-derive: $$(wc -l < $(MECO_NETS)) nets whose pin list changes"
+	$(FLOW_PYTHON) $(FLOW_ROOT)/scripts/meco_bound.py --nets $(MECO_NETS) --config $(FLOW_ROOT)/$(MECO_CONFIG)
+
+# After a change of the patch or of the base, the sign-off's bound is written from the new derivation and committed.
+meco-bound:
+	$(FLOW_PYTHON) $(FLOW_ROOT)/scripts/meco_bound.py --nets $(MECO_NETS) --config $(FLOW_ROOT)/$(MECO_CONFIG) --write
 
 meco-apply: meco-derive
 	MECO_INPUT_DB=$(MECO_INPUT_DB) MECO_EDITS=$(MECO_EDITS) MECO_OUTPUT_DB=$(MECO_BUILD)/meco_edited.odb \
