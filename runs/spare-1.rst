@@ -1,7 +1,7 @@
 spare-1: the base with spare cells, first build
 ================================================
 
-The flow of 88d806c to c8be3f8 on the dev build at the pinned 8 flow threads, from the unchanged synthesis and
+The flow of cbebbcf on the dev build at the pinned 8 flow threads, from the unchanged synthesis and
 floorplan of release 1.1 (the same RTL, outline, pins and macros). The new steps are the spare groups before global
 placement (flow/scripts/spare_cells.tcl), the spare flops' clocks at the chain stitch (spare_clock.tcl), and a setup
 session ahead of the hold ECO on the routed database.
