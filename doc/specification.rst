@@ -806,6 +806,27 @@ The apply step lifts the spares' dont-touch flag for each edit and sets it again
 the script names stops it, and every edited pin is read back before the database is written. Results are in run
 meco-1.
 
+Route and sign-off
+~~~~~~~~~~~~~~~~~~
+
+Only the nets whose pin lists changed are routed again, and every other net must keep its wiring exactly, since the
+sign-off's ``nets_rerouted`` goal is bounded by the derivation's count. Routed on the whole block, the router spent
+9.5 minutes on pin access and 10.6 minutes a pass, and stopped on wires it could not rip up (run meco-route-1).
+flow/scripts/meco_route.tcl therefore routes in a scratch copy of the edited database cut to a window 5 um around
+the changed nets' pins, with the cells up to 5 um beyond it kept, so that kept vias on their pins still see them.
+Every other net keeps its wire as an obstacle and loses its guides, because the router rips up only nets that have
+guides, and the changed nets get one guide a layer over their pins. The session stops on any router violation,
+antenna violation or unrouted changed net, and scripts/meco_splice.py then copies the changed nets' wires, patch
+rectangles included, into the edited database and checks that each copy has the same shapes. Neither session
+extracts. The stock finishing steps then extract and stream with the update's rules, as for the kit-update ECO.
+
+The ECO signs off under ``signoff/compositor_meco.toml``. Its design is the patched copy, so the bench, the rtl check
+and the gate simulations take the changed function, and equiv compares with the copy's synthesis. Its ``[frozen]``
+table starts from the kit-update ECO's routed database and keeps the ports, pins, pin order, outline, base layers and
+clock tree, with the goals cells_added, cells_removed, cells_moved and cells_resized at 0 and nets_rerouted at most
+the derivation's count. Its own checks are the spare check with the spares in use listed, the barred-cell count, the
+clock-tree check and the SLVT share.
+
 Verification
 ------------
 
