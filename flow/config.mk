@@ -128,8 +128,8 @@ export CLOCK_DETOUR_RATIO = 1.8
 export CLOCK_DETOUR_SLACK = 10
 export CLOCK_DETOUR_ROUNDS = 2
 export GLOBAL_ROUTE_SLEW_MARGIN = 30
-# Hold of the scan inputs is repaired at global route against a change this much ahead of the clock (grt_post.tcl).
-export SCAN_HOLD_RESERVE_PS = 20
+# The scan_in port buffers become delay cells at global route (grt_post.tcl).
+export SCAN_IN_BUFFER_CELL = HB4xp67_ASAP7_75t_R
 # Hold is repaired at global route with the same 10 ps of margin as after the tree. Run backend-1's routed hold came
 # out up to 34 ps below the global-route estimate, but a larger margin is out of reach for the repair: 35 ps left
 # 12,196 endpoints and 20 ps 7,346, mostly scan inputs, fixed at about one buffer a step and 60 steps a minute (run

@@ -57,7 +57,12 @@ Both are chain heads, one BUFx2 from their scan_in pins. The first path, timed o
     -9.0   slack (VIOLATED)
 
 The only cell on the path is the port buffer, which the ECO had already made RVT, so flavour swaps cannot mend it.
-Global route had estimated this path above its 10 ps margin. We stopped the run after the ECO and changed the flow:
-at global route the scan inputs' hold is now repaired against a change 20 ps ahead of the clock
-(``SCAN_HOLD_RESERVE_PS``, grt_post.tcl), while the sign-off keeps the specification's 0 ps. The run went on from
-global route as run spare-2.
+Global route had estimated this path above its 10 ps margin.
+
+We first had the global-route repair take the scan inputs as changing 20 ps ahead of their reference clock (flow
+only, the sign-off keeping the specification's 0 ps) and ran global route again. Its repair ended the same way
+(``Inserted 6 hold buffers``, ``worst slack min 7.91``), and in its database chains 1, 8, 13 and 15 had a hold cell
+after their port buffer while chains 4 and 12, the two that failed, still had none, so the estimate kept those paths
+above 30 ps. We stopped that run in detailed route. The port buffers now become delay cells at global route
+(``SCAN_IN_BUFFER_CELL = HB4xp67_ASAP7_75t_R``, grt_post.tcl), about 30 ps more at the fast corner on paths with over
+300 ps of setup slack, and the run went on from global route as run spare-2.

@@ -204,23 +204,15 @@ check_sram_clocks $plans $earliest 1
 # SCAN CHAINS
 source $::env(FLOW_SCRIPTS)/scan_restitch.tcl
 
-# SCAN INPUT HOLD RESERVE
+# SCAN INPUT DELAY CELLS
 # A chain's head flop is one buffer from its scan_in pin, and its routed hold came out 17 ps below the estimate here
-# (run spare-1: -9.0 ps at the fast corner, which the hold ECO's swaps cannot mend). The repair below therefore takes
-# each scan input as changing SCAN_HOLD_RESERVE_PS ahead of its reference register's clock. The sign-off's
-# constraints keep the specification's 0 ps.
-set noc_registers {}
-foreach register [all_registers -clock clk_noc -cells] {
-  dict set noc_registers [get_full_name $register] 1
-}
-foreach port [get_ports scan_in*] {
-  set clock clk_core
-  foreach register [get_fanout -from $port -endpoints_only -only_cells] {
-    if {[dict exists $noc_registers [get_full_name $register]]} {
-      set clock clk_noc
-    }
+# (run spare-1: -9.0 ps at the fast corner, which the hold ECO's swaps cannot mend). Each port buffer becomes a delay
+# cell before the repair, which adds about 30 ps at the fast corner to a path with over 300 ps of setup slack.
+set scan_in_master [[ord::get_db] findMaster $::env(SCAN_IN_BUFFER_CELL)]
+foreach inst [$block getInsts] {
+  if {[string match scan_in_buffer_* [$inst getName]]} {
+    $inst swapMaster $scan_in_master
   }
-  set_input_delay {*}[at_mean_arrival $clock] -min [expr {-$::env(SCAN_HOLD_RESERVE_PS)}] $port
 }
 
 # REPAIR
