@@ -265,6 +265,16 @@ In the SDC, each port delay refers to the clock pin of the register nearest the 
 The hand-off also carries the frozen and ECO databases with their timing and IR reports, the pin order above and the
 SRAM power assumption.
 
+Spare cells
+-----------
+
+The base of release 1.2, in progress and not yet signed off, holds 129 spare groups named ``spare_CC_RR_*`` (2,322
+cells: per group four NAND2, four NOR2, two inverters, an AOI21, OAI21, AO22, XOR2 and buffer, one scan flop, a
+TIELO and a TIEHI), so a later change can be made in metal alone (doc/specification.rst, Spare cells). In its netlist
+the combinational spares have their inputs tied low and their outputs open, and each spare flop is clocked and in a
+chain, so its chains are 809 to 815 flops long instead of 1.1's 801 to 808. An equivalence or ATPG setup at the chip
+sees the spares as constant logic that drives nothing. Release 1.1's views have no spare cells.
+
 Not yet done
 ------------
 
