@@ -207,12 +207,22 @@ source $::env(FLOW_SCRIPTS)/scan_restitch.tcl
 # SCAN INPUT DELAY CELLS
 # A chain's head flop is one buffer from its scan_in pin, and its routed hold came out 17 ps below the estimate here
 # (run spare-1: -9.0 ps at the fast corner, which the hold ECO's swaps cannot mend). Each port buffer becomes a delay
-# cell before the repair, which adds about 30 ps at the fast corner to a path with over 300 ps of setup slack.
+# cell before the repair, which adds about 30 ps at the fast corner to a path with over 300 ps of setup slack. The
+# repair resized 12 of the 16 back to plain buffers (HB1xp67 and BUFx2) when they were left free, so they stay
+# dont_touch through both repairs; a net that a delay cell cannot drive gets a buffer after it.
 set scan_in_master [[ord::get_db] findMaster $::env(SCAN_IN_BUFFER_CELL)]
+set ::scan_in_buffers {}
 foreach inst [$block getInsts] {
   if {[string match scan_in_buffer_* [$inst getName]]} {
     $inst swapMaster $scan_in_master
+    lappend ::scan_in_buffers $inst
   }
+}
+if {[llength $::scan_in_buffers] == 0} {
+  error "no scan_in_buffer_* instance found"
+}
+foreach inst $::scan_in_buffers {
+  set_dont_touch [get_cells [$inst getName]]
 }
 
 # REPAIR
@@ -228,6 +238,13 @@ detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
 repair_timing_helper
+foreach inst $::scan_in_buffers {
+  unset_dont_touch [get_cells [$inst getName]]
+  if {[[$inst getMaster] getName] ne $::env(SCAN_IN_BUFFER_CELL)} {
+    error "[$inst getName] is [[$inst getMaster] getName] after repair, not $::env(SCAN_IN_BUFFER_CELL)"
+  }
+}
+puts "Scan input delay cells: [llength $::scan_in_buffers] port buffers are $::env(SCAN_IN_BUFFER_CELL) after repair"
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
