@@ -207,9 +207,11 @@ source $::env(FLOW_SCRIPTS)/scan_restitch.tcl
 # SCAN INPUT DELAY CELLS
 # A chain's head flop is one buffer from its scan_in pin, and its routed hold came out 17 ps below the estimate here
 # (run spare-1: -9.0 ps at the fast corner, which the hold ECO's swaps cannot mend). Each port buffer becomes a delay
-# cell before the repair, which adds about 30 ps at the fast corner to a path with over 300 ps of setup slack. The
-# repair resized 12 of the 16 back to plain buffers (HB1xp67 and BUFx2) when they were left free, so they stay
-# dont_touch through both repairs; a net that a delay cell cannot drive gets a buffer after it.
+# cell before the repair, with a second delay cell after it, on a path with over 300 ps of setup slack. The port
+# delays count from the clock's mean arrival, and a head flop behind a clock gate is clocked up to 36 ps after it:
+# with one delay cell (45 ps at the fast corner) the head of chain 13 still missed hold by 5.1 ps routed (run spare-2).
+# The repair resized 12 of the 16 port buffers back to plain buffers (HB1xp67 and BUFx2) when they were left free, so
+# both delay cells stay dont_touch through both repairs; a net that a delay cell cannot drive gets a buffer after it.
 set scan_in_master [[ord::get_db] findMaster $::env(SCAN_IN_BUFFER_CELL)]
 set ::scan_in_buffers {}
 foreach inst [$block getInsts] {
@@ -220,6 +222,36 @@ foreach inst [$block getInsts] {
 }
 if {[llength $::scan_in_buffers] == 0} {
   error "no scan_in_buffer_* instance found"
+}
+foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $::scan_in_buffers] {
+  set index [string range [$inst getName] [string length scan_in_buffer_] end]
+  set net [[$inst findITerm Y] getNet]
+  if {$net eq "NULL"} {
+    error "[$inst getName] drives no net"
+  }
+  lassign [$inst getLocation] x y
+  set units [[ord::get_db] getDbuPerMicron]
+  insert_buffer -buffer_cell $::env(SCAN_IN_BUFFER_CELL) -net [$net getName] -buffer_name scan_in_delay_$index \
+    -net_name scan_in_delayed_$index -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]]
+  # insert_buffer appends a number to the names it is given; the cell and its net are named again.
+  set loads {}
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [$iterm getInst]
+    }
+  }
+  if {[llength $loads] != 1 || ![string match scan_in_delay_* [[lindex $loads 0] getName]]} {
+    error "scan_in_delay_$index was not inserted after [$inst getName]"
+  }
+  set delay [lindex $loads 0]
+  $delay rename scan_in_delay_$index
+  foreach side {A Y} name [list scan_in_delay_in_$index scan_in_delay_out_$index] {
+    set side_net [[$delay findITerm $side] getNet]
+    if {[string match scan_in_delayed_* [$side_net getName]]} {
+      $side_net rename $name
+    }
+  }
+  lappend ::scan_in_buffers $delay
 }
 foreach inst $::scan_in_buffers {
   set_dont_touch [get_cells [$inst getName]]
@@ -244,7 +276,7 @@ foreach inst $::scan_in_buffers {
     error "[$inst getName] is [[$inst getMaster] getName] after repair, not $::env(SCAN_IN_BUFFER_CELL)"
   }
 }
-puts "Scan input delay cells: [llength $::scan_in_buffers] port buffers are $::env(SCAN_IN_BUFFER_CELL) after repair"
+puts "Scan input delay cells: [llength $::scan_in_buffers] port buffers and delay cells are $::env(SCAN_IN_BUFFER_CELL) after repair"
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
