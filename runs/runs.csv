@@ -61,3 +61,4 @@ meco-1,2026-12-23,6d6eb18,60bafc4,metal-only ECO edits derived applied and prove
 meco-route-1,2026-12-23,6d6eb18,008650b,metal-only ECO route of scratch edits on release-4's kit-update database (8 and 12 changed nets; no other net rerouted),,,,,,,0,,,,,meco-route-1.rst
 spare-1,2026-12-23,6d6eb18,cbebbcf,spare-cell base on the dev build: placed (129 groups; 2322 spare cells) and routed (0 violations); stopped after the hold ECO with two scan-input hold misses,+17.4,0.0,,,-5.3 (fast; after ECO),0,0,,,,,spare-1.rst
 meco-bench-1,2026-12-23,6d6eb18+patch,7ef909b,gaze clamp bench on the patched copy: 12 of 12 runs pass (28.5 s); coverage and mutants pass; 3 runs fail on the released RTL,,,,,,,,,,,,meco-bench-1.rst
+spare-2,2026-12-23,6d6eb18,c14ef02,spare-cell base on the dev build with one scan-in delay cell: routed (0 violations) and finished; one scan-input hold miss left,+15.8,0.0,,,-0.6 (fast; after ECO; -5.1 by hand),0,0,,,,,spare-2.rst

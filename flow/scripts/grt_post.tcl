@@ -223,6 +223,8 @@ foreach inst [$block getInsts] {
 if {[llength $::scan_in_buffers] == 0} {
   error "no scan_in_buffer_* instance found"
 }
+# insert_buffer stops (EST-0104) on the nets that the restitch marked stale until an estimate from placement is made.
+estimate_parasitics -placement
 foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $::scan_in_buffers] {
   set index [string range [$inst getName] [string length scan_in_buffer_] end]
   set net [[$inst findITerm Y] getNet]
