@@ -39,6 +39,6 @@ inputs read from -5.1 to +142.3 ps; chain 13 at -5.1 ps and chain 15 at +3.7 ps 
     -5.1   slack (VIOLATED)
 
 The head of chain 13 is clocked 36 ps after the mean arrival that the port delays count from, which one delay cell
-does not cover. The flow now puts a second HB4xp67 after each port buffer (``scan_in_delay_N``, grt_post.tcl), and
+does not cover. The flow now puts a second HB4xp67 after each port buffer (``scan_in_delay_N_*``, grt_post.tcl), and
 the run went on from global route as run spare-3. This database was not signed off; a copy served a trial of the
 kit-update ECO and the metal-only ECO ahead of spare-3.

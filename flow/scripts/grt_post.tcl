@@ -233,26 +233,20 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
   }
   lassign [$inst getLocation] x y
   set units [[ord::get_db] getDbuPerMicron]
-  insert_buffer -buffer_cell $::env(SCAN_IN_BUFFER_CELL) -net [$net getName] -buffer_name scan_in_delay_$index \
-    -net_name scan_in_delayed_$index -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]]
-  # insert_buffer appends a number to the names it is given; the cell and its net are named again.
+  insert_buffer -buffer_cell $::env(SCAN_IN_BUFFER_CELL) -net [$net getName] -buffer_name scan_in_delay_${index}_ \
+    -net_name scan_in_delay_${index}_ -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]]
+  # insert_buffer appends a number to the names it is given (scan_in_delay_13_11213). The cell keeps that name: the
+  # router's incremental mode stopped (DRT-0297) on a cell named again after its insertion.
   set loads {}
   foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
     if {[$iterm isInputSignal]} {
       lappend loads [$iterm getInst]
     }
   }
-  if {[llength $loads] != 1 || ![string match scan_in_delay_* [[lindex $loads 0] getName]]} {
-    error "scan_in_delay_$index was not inserted after [$inst getName]"
+  if {[llength $loads] != 1 || ![string match scan_in_delay_${index}_* [[lindex $loads 0] getName]]} {
+    error "scan_in_delay_${index}_* was not inserted after [$inst getName]"
   }
   set delay [lindex $loads 0]
-  $delay rename scan_in_delay_$index
-  foreach side {A Y} name [list scan_in_delay_in_$index scan_in_delay_out_$index] {
-    set side_net [[$delay findITerm $side] getNet]
-    if {[string match scan_in_delayed_* [$side_net getName]]} {
-      $side_net rename $name
-    }
-  }
   lappend ::scan_in_buffers $delay
 }
 foreach inst $::scan_in_buffers {

@@ -88,11 +88,17 @@ foreach net [$block getNets] {
     incr kept
   }
 }
+# The spare cells and their tie nets are dont_touch, which odb refuses to destroy or disconnect (ODB-0362, ODB-0372);
+# this is the scratch block only.
+foreach net [$block getNets] {
+  $net setDoNotTouch 0
+}
 set removed 0
 foreach inst [$block getInsts] {
   set box [$inst getBBox]
   if {[$box xMax] <= $x1 - $margin || [$box xMin] >= $x2 + $margin || [$box yMax] <= $y1 - $margin
       || [$box yMin] >= $y2 + $margin} {
+    $inst setDoNotTouch 0
     odb::dbInst_destroy $inst
     incr removed
   }
