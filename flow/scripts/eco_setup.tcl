@@ -140,11 +140,20 @@ if {$step eq "slew"} {
 
 # SETUP
 set target $::env(ECO_SETUP_TARGET_PS)
+# A path from a scan_in pin carries data only while scan_en is high, in shift at the 100 MHz test clock, which the
+# sign-off's shift mode times; the flow times it at clk_core only so that its hold is repaired. Its two delay cells
+# would otherwise be swapped faster here and lose that hold, so such endpoints are listed and left.
 set endpoints {}
+set scan_heads {}
 foreach end [find_timing_paths -corner $corner -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
   -slack_max $target] {
+  if {[string match {scan_in\[*} [get_full_name [get_property $end startpoint]]]} {
+    lappend scan_heads [format "%s (%.1f ps)" [get_full_name [[$end vertex] pin]] [slack_ps $end]]
+    continue
+  }
   lappend endpoints [get_full_name [[$end vertex] pin]]
 }
+say "[llength $scan_heads] scan chain heads under the target, timed from scan_in at clk_core and left: $scan_heads"
 say "[llength $endpoints] endpoints under the setup target of $target ps"
 set original {}
 set unmended {}
@@ -171,7 +180,8 @@ foreach endpoint $endpoints {
       set master [get_property $inst ref_name]
       # Spare cells keep their flavour for a later metal-only change.
       if {[faster_master $master] eq "" || [regexp {^(ICG|TIE|TAP|FILL|DECAP|fakeram)} $master]
-          || [string match spare_* $name]} {
+          || [string match spare_* $name] || [string match scan_in_buffer_* $name]
+          || [string match scan_in_delay_* $name]} {
         continue
       }
       set hold [get_property $pin slack_min]

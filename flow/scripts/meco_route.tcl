@@ -108,11 +108,12 @@ for {set level [$block getMinRoutingLayer]} {$level <= [$block getMaxRoutingLaye
   lappend layers [$tech findRoutingLayer $level]
 }
 set pin_layer [$tech findRoutingLayer 1]
+set widen [expr {$step * ([info exists ::env(MECO_GUIDE_GCELLS)] ? $::env(MECO_GUIDE_GCELLS) : 1)}]
 foreach {net box} $routed {
   lassign $box left bottom right top
-  set guide [odb::new_Rect [expr {max($x1, $left / $step * $step - $step)}] \
-    [expr {max($y1, $bottom / $step * $step - $step)}] [expr {min($x2, ($right + $step - 1) / $step * $step + $step)}] \
-    [expr {min($y2, ($top + $step - 1) / $step * $step + $step)}]]
+  set guide [odb::new_Rect [expr {max($x1, $left / $step * $step - $widen)}] \
+    [expr {max($y1, $bottom / $step * $step - $widen)}] [expr {min($x2, ($right + $step - 1) / $step * $step + $widen)}] \
+    [expr {min($y2, ($top + $step - 1) / $step * $step + $widen)}]]
   odb::dbGuide_create $net $pin_layer [lindex $layers 0] $guide 0
   foreach layer $layers above [lrange $layers 1 end] {
     odb::dbGuide_create $net $layer [expr {$above eq "" ? $layer : $above}] $guide 0
