@@ -122,7 +122,7 @@ MECO_ROUTE_ARGS = MECO_EDITED_DB=$(MECO_BUILD)/meco_edited.odb MECO_NETS=$(MECO_
   MECO_ROUTE_REPORT=$(MECO_BUILD)/reports/meco_route.rpt MECO_DRC_REPORT=$(MECO_BUILD)/reports/meco_route_drc.rpt \
   MECO_ANTENNA_REPORT=$(MECO_BUILD)/reports/meco_antenna.rpt
 
-.PHONY: meco meco-route meco-finish meco-checks signoff-meco-run
+.PHONY: meco meco-route meco-finish meco-finish-run meco-checks signoff-meco-run
 
 meco-route: meco-prove
 	rm -f $(MECO_BUILD)/5_route.odb $(MECO_BUILD)/reports/meco_route.rpt
@@ -135,7 +135,26 @@ meco-route: meco-prove
 # FINISHING
 # The stock steps extract and stream with the update's layer RC and rules, as for the kit-update ECO, and the step
 # stops if the GDS merge joins a path.
-meco-finish: meco-route
+# The whole chain from the derivation to the GDS is one stamped stage: it runs again only when the start database,
+# the patch, the sign-off's bound, the base RTL or a script of the chain changes, so the sign-off line and the
+# hand-off after the own checks find it made.
+MECO_FINISH_INPUTS = --files $(MECO_INPUT_DB) $(FLOW_ROOT)/$(MECO_PATCH) $(FLOW_ROOT)/$(MECO_CONFIG) $(FLOW_DIR)/meco.mk \
+  $(addprefix $(FLOW_ROOT)/scripts/,meco_source.py meco_derive.py meco_logic.py meco_bound.py meco_prove.py) \
+  $(addprefix $(FLOW_DIR)/scripts/,meco_apply.tcl meco_route.tcl meco_splice.py) $(wildcard $(FLOW_ROOT)/rtl/*.sv) \
+  --sections FINISHING
+
+meco-finish: $(MECO_AFTER)
+	@$(MECO_STAMP) check meco_finish $(MECO_BUILD)/6_final.odb $(MECO_BUILD)/6_final.gds $(MECO_FINISH_INPUTS); \
+	status=$$?; \
+	if [ $$status -eq 0 ]; then \
+	  echo "meco_finish: inputs unchanged, keeping $(MECO_BUILD)/6_final.odb"; \
+	elif [ $$status -eq 1 ]; then \
+	  $(MAKE) --no-print-directory meco-finish-run MECO_AFTER= && $(MECO_STAMP) write meco_finish; \
+	else \
+	  exit $$status; \
+	fi
+
+meco-finish-run: meco-route
 	mkdir -p $(MECO_BUILD)/objects
 	cp -r $(ECO_BUILD)/objects/. $(MECO_BUILD)/objects/
 	$(MECO_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds

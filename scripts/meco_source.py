@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Copy the design's sources into a folder, apply one patch from eco/ there, and write the copy's design.json."""
 import argparse
+import filecmp
 import json
 import os
 import shutil
@@ -18,7 +19,10 @@ def main():
     arguments = parser.parse_args()
 
     root = os.path.abspath(arguments.root)
-    output = os.path.join(root, arguments.output)
+    final = os.path.join(root, arguments.output)
+    # The copy is built beside the folder and replaces it only when its content differs, so that two stages that
+    # make it at once, or a stage that reads it meanwhile, never see a half-written copy.
+    output = f"{final.rstrip('/')}.tmp{os.getpid()}"
     if os.path.exists(output):
         shutil.rmtree(output)
     for path in COPIED:
@@ -56,7 +60,25 @@ def main():
     with open(design_path, "w") as handle:
         json.dump(design, handle, indent=2)
         handle.write("\n")
+    if os.path.isdir(final) and same_tree(output, final):
+        shutil.rmtree(output)
+        print(f"meco_source.py: {arguments.patch} applied; the copy in {arguments.output} is unchanged")
+        return
+    if os.path.exists(final):
+        shutil.rmtree(final, ignore_errors=True)
+    os.rename(output, final)
     print(f"meco_source.py: {arguments.patch} applied to a copy in {arguments.output}")
+
+
+def same_tree(left, right):
+    """True when both folders hold the same names and every file the same bytes."""
+    comparison = filecmp.dircmp(left, right)
+    if comparison.left_only or comparison.right_only or comparison.funny_files:
+        return False
+    _, mismatch, errors = filecmp.cmpfiles(left, right, comparison.common_files, shallow=False)
+    if mismatch or errors:
+        return False
+    return all(same_tree(os.path.join(left, name), os.path.join(right, name)) for name in comparison.common_dirs)
 
 
 if __name__ == "__main__":
