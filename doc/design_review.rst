@@ -279,7 +279,8 @@ and a metal-only ECO) against the requirements, the interface specification, the
      - serious
      - Fixed in the plan. The floors are +6.1 ps on the frozen base, +6.4 ps on the kit-update ECO and +6 ps on the
        metal-only ECO, all at the fast corner.
-     - sign-off slack items of the three databases
+     - sign-off slack items of the three databases. Not met yet: run spare-3 read +0.2 ps frozen and +1.6 ps on
+       the kit-update ECO (AXI read-data inputs to late-clocked ``beat`` registers); open
    * - 32
      - Earlier incremental routes extracted parasitics in the same session before routing, which drops the router's
        patch rectangles (probe rcx-1), and after ``global_route -end_incremental`` every net had a guide, so the

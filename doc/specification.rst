@@ -560,7 +560,11 @@ flops) are ordered along a Hilbert curve through their centroids and cut into ch
 covers one compact region. Inside a chain the branches run from the latest mean arrival to the earliest, so that a
 shift hop launches no earlier than it captures, and inside a branch the flops follow the curve. The head and the tail
 of each chain are port registers, so they are picked within about 2 ps of the clock's mean latency at every corner,
-and only the hops into and out of them may run the other way. Hold is repaired only after this restitch. The order
+and only the hops into and out of them may run the other way. Hold is repaired only after this restitch. Each
+scan_in pin then passes two HB4xp67 delay cells, the port buffer and one after it, kept from resizing through the
+repairs: a head picked near the mean at global route was clocked 36 ps after the port delays' reference once routed
+(run spare-2), beyond one delay cell. The flow times these paths at clk_core for their hold; their setup at that
+clock is not met and is left, since they move data only in shift, which the sign-off times at 100 MHz. The order
 is written to the chain report and handed off with the views. Clock
 gates are ``clock_gate`` wrappers around an ICG cell with its test enable on ``scan_en``, one for each register bank
 with an enable (capture registers, write-data registers, configuration, FIFO entries, pipeline stages). The RTL keeps

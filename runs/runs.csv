@@ -62,3 +62,7 @@ meco-route-1,2026-12-23,6d6eb18,008650b,metal-only ECO route of scratch edits on
 spare-1,2026-12-23,6d6eb18,cbebbcf,spare-cell base on the dev build: placed (129 groups; 2322 spare cells) and routed (0 violations); stopped after the hold ECO with two scan-input hold misses,+17.4,0.0,,,-5.3 (fast; after ECO),0,0,,,,,spare-1.rst
 meco-bench-1,2026-12-23,6d6eb18+patch,7ef909b,gaze clamp bench on the patched copy: 12 of 12 runs pass (28.5 s); coverage and mutants pass; 3 runs fail on the released RTL,,,,,,,,,,,,meco-bench-1.rst
 spare-2,2026-12-23,6d6eb18,c14ef02,spare-cell base on the dev build with one scan-in delay cell: routed (0 violations) and finished; one scan-input hold miss left,+15.8,0.0,,,-0.6 (fast; after ECO; -5.1 by hand),0,0,,,,,spare-2.rst
+spare-3,2026-12-23,6d6eb18,ca87b6b,spare-cell base on the dev build with two scan-in delay cells: routed (0 violations) and signed off (SIGNOFF PASS; 27 passed); hold +0.2 ps at FF under the +6.1 ps kept from 1.1,+15.8,0.0,,,+0.2 (fast),0,0,12675,56.86,87929,21.90,spare-3.rst
+spare-3-eco,2026-12-23,6d6eb18,ca87b6b,kit-update ECO on spare-3 by 23 flavour swaps: sign-off FAILS electrical (one pin at 0.3301 ns at SS),+12.5 (flow; update),,,,,,,,,87929,21.92,spare-3.rst
+spare-3-meco,2026-12-23,6d6eb18+patch,fb3f8e5,metal-only ECO on spare-3's kit-update database: derived and proved (41 spares; 139 nets); window route stopped in the router (memory; vector allocation),,,,,,,,,,,,spare-3.rst
+ci-20,2026-12-23,6d6eb18,5b32caa,CI from a clean clone of the spare-3 flow (passed; 821 s),-,-,-,-,-,,,,,,,ci-20.rst
