@@ -122,8 +122,10 @@ The window route (136 of the 139 nets; window 24.5 to 210.3 um by 4.6 to 89.5 um
 A trial of the same chain on run spare-2's kit-update database, with the same four-gcell guides, routed all 136
 nets with 0 violations in 1,362 s and its wires were copied back (``wires copied into the edited database: 136 of
 139 changed nets``); there its flow timing read setup +11.7 ps at SS and hold -2.3 ps at FF on clk_core (the base's
-scan-head miss of spare-2 was still in it). A third try with three-gcell guides was started at the end of this
-record. The metal-only ECO has no routed database and no sign-off from this run.
+scan-head miss of spare-2 was still in it). A third try, alone on the machine, with three-gcell guides
+(``MECO_GUIDE_GCELLS=3`` on the command line) fell from 1,245 to 31 and 6 violations and stopped the same way at the
+same pass. The failure follows this database, not the load; its cause is not traced. The metal-only ECO has no
+routed database and no sign-off from this run.
 
 What this run shows
 -------------------
