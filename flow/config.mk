@@ -130,6 +130,9 @@ export CLOCK_DETOUR_ROUNDS = 2
 export GLOBAL_ROUTE_SLEW_MARGIN = 30
 # The scan_in port buffers become delay cells at global route (grt_post.tcl).
 export SCAN_IN_BUFFER_CELL = HB4xp67_ASAP7_75t_R
+# Paths from input ports are repaired at global route as if each input's minimum delay were this much earlier
+# (grt_post.tcl), since run spare-3's AXI read-data inputs lost about 12 ps of hold from there to the routed database.
+export INPUT_HOLD_GUARD_PS = 15
 # Hold is repaired at global route with the same 10 ps of margin as after the tree. Run backend-1's routed hold came
 # out up to 34 ps below the global-route estimate, but a larger margin is out of reach for the repair: 35 ps left
 # 12,196 endpoints and 20 ps 7,346, mostly scan inputs, fixed at about one buffer a step and 60 steps a minute (run
@@ -140,10 +143,11 @@ export FILL_CELLS = FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R 
 # ECO
 # The hold ECO on the routed database swaps threshold-voltage flavours along each endpoint's worst hold path until
 # it has this much hold slack at every corner, keeping at least the setup margin on every path it slows. Hold inside
-# the block has read 4 to 6 ps worse in flat chip timing, and the sign-off read up to 0.2 ps less than the ECO. The
+# the block has read 4 to 6 ps worse in flat chip timing, and the sign-off read up to 0.2 ps less than the ECO; release
+# 1.2 keeps release 1.1's +6.1 ps, so the ECO aims at 7 ps (run spare-3 ended at +5.9 ps on clk_core with 6). The
 # setup swaps before it (backend.mk) bring the slow corner to 15 ps where they can, and no hold swap may then take a
 # path below 10 ps, which keeps release-4's +9.9 ps.
-export ECO_HOLD_MARGIN_PS = 6
+export ECO_HOLD_MARGIN_PS = 7
 export ECO_SETUP_MARGIN_PS = 10
 
 # FINISHING

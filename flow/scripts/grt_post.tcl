@@ -249,6 +249,46 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
   set delay [lindex $loads 0]
   lappend ::scan_in_buffers $delay
 }
+
+# INPUT HOLD GUARD
+# A path from an input port is one or two cells long, and its routed hold came out up to about 12 ps below the
+# estimate here: run spare-3's AXI read-data inputs to u_axi_read_port/beat, registers clocked 24 ps after clk_noc's
+# mean arrival, read +8 ps or more after this repair and under 0 ps routed, and the hold ECO's flavour swaps took
+# them only to +0.2 ps at the fast corner. For the repair below, the constraints are read from a copy of the SDC in
+# which every input's minimum delay is INPUT_HOLD_GUARD_PS earlier, so that these paths are repaired to that much more
+# hold than the rest; the SDC itself is read again after the repair.
+proc read_constraints_with {sdc} {
+  sta::clear_sta
+  read_sdc $sdc
+  set_dont_use $::env(DONT_USE_CELLS)
+  set_propagated_clock [all_clocks]
+}
+set guard $::env(INPUT_HOLD_GUARD_PS)
+set handle [open $::env(FLOW_SDC_FILE)]
+set lines [split [read $handle] "\n"]
+close $handle
+set guarded {}
+set guarded_lines 0
+set input_min_lines 0
+foreach line $lines {
+  if {[regexp {^\s*set_input_delay .*-min } $line]} {
+    incr input_min_lines
+    if {[regsub { -min 0 } $line " -min -$guard " line]} {
+      incr guarded_lines
+    }
+  }
+  lappend guarded $line
+}
+if {$guarded_lines == 0 || $guarded_lines != $input_min_lines} {
+  error "input hold guard: $guarded_lines of $input_min_lines minimum input delays in the SDC read '-min 0'"
+}
+set guarded_sdc $::env(RESULTS_DIR)/input_hold_guard.sdc
+set handle [open $guarded_sdc w]
+puts -nonewline $handle [join $guarded "\n"]
+close $handle
+read_constraints_with $guarded_sdc
+puts "Input hold guard: $guarded_lines minimum input delays $guard ps earlier for the repair"
+
 foreach inst $::scan_in_buffers {
   set_dont_touch [get_cells [$inst getName]]
 }
@@ -273,6 +313,9 @@ foreach inst $::scan_in_buffers {
   }
 }
 puts "Scan input delay cells: [llength $::scan_in_buffers] port buffers and delay cells are $::env(SCAN_IN_BUFFER_CELL) after repair"
+read_constraints_with $::env(FLOW_SDC_FILE)
+estimate_parasitics -global_routing
+puts "Input hold guard: the SDC is read again; worst hold slack [format %.2f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ps"
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
