@@ -24,15 +24,16 @@ ECO_HOLD_RUN = $(ECO_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/scripts/eco_hold.tcl ECO_I
   TYP_LIB_FILES='$$(TC_NLDM_LIB_FILES) $(ECO_BUILD)/objects/fakeram_256x128_typ.lib'
 ECO_REPORTS = $(ECO_BUILD)/reports/kit_eco
 
-# Margins of the ECO's repair. Hold inside the block has read 4 to 6 ps worse in flat chip timing, so the ECO leaves
-# 6 ps at every corner, 1 ps above the 5 ps to be signed off; setup is repaired to 12 ps at the slow corner and no
+# Margins of the ECO's repair. Hold inside the block has read 4 to 6 ps worse in flat chip timing, so the ECO aims at
+# 7 ps at every corner, above the +6.4 ps of release 1.1's ECO database that release 1.2 keeps; setup is repaired to 12 ps at the slow corner and no
 # swap may leave less than 5 ps. Release 1.0's ECO database signed off at +10.9 ps; with a 10 ps target, release-3's
 # ended at +10.5 ps after 8 swaps.
 KIT_ECO_SETUP_TARGET_PS = 12
 KIT_ECO_SETUP_MARGIN_PS = 5
-KIT_ECO_HOLD_MARGIN_PS = 6
+KIT_ECO_HOLD_MARGIN_PS = 7
 # Clock gates whose registers arrive later than this are made SLVT (own clock-tree check limit 350 ps), and the
-# drivers of pins over this slew are made faster (limit 320 ps).
+# drivers of pins over this slew at the fast or the slow corner are made faster (limit 320 ps). A driver listed twice
+# keeps its first swap.
 KIT_ECO_CLOCK_LATEST_PS = 335
 KIT_ECO_SLEW_TARGET_PS = 310
 # SPLIT OF SLEW-LIMITED NETS (off)
@@ -90,11 +91,16 @@ kit-eco: kit-update
 	    ECO_INPUT_DB=$(ECO_BUILD)/eco_split.odb ECO_SDC=$(FLOW_DIR)/constraints/compositor.sdc \
 	    ECO_SPEF=$(ECO_BUILD)/eco_update.spef ECO_CLOCK_LATEST_PS=$(KIT_ECO_CLOCK_LATEST_PS) \
 	    ECO_SWAPS=$(ECO_REPORTS)_clock_swaps.txt ECO_REPORT=$(ECO_REPORTS)_clock.rpt && \
-	  $(ECO_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/scripts/eco_setup.tcl RUN_LOG_NAME_STEM=7_3_eco_slew ECO_STEP=slew \
-	    ECO_INPUT_DB=$(ECO_BUILD)/eco_split.odb ECO_SDC=$(FLOW_DIR)/constraints/compositor.sdc \
+	  $(ECO_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/scripts/eco_setup.tcl RUN_LOG_NAME_STEM=7_3_eco_slew_fast ECO_STEP=slew \
+	    ECO_SLEW_CORNER=fast ECO_INPUT_DB=$(ECO_BUILD)/eco_split.odb ECO_SDC=$(FLOW_DIR)/constraints/compositor.sdc \
 	    ECO_SPEF=$(ECO_BUILD)/eco_update.spef ECO_SLEW_TARGET_PS=$(KIT_ECO_SLEW_TARGET_PS) \
-	    ECO_SWAPS=$(ECO_REPORTS)_slew_swaps.txt ECO_REPORT=$(ECO_REPORTS)_slew.rpt && \
-	  cat $(ECO_REPORTS)_clock_swaps.txt $(ECO_REPORTS)_slew_swaps.txt > $(ECO_REPORTS)_first_swaps.txt && \
+	    ECO_SWAPS=$(ECO_REPORTS)_slew_fast_swaps.txt ECO_REPORT=$(ECO_REPORTS)_slew_fast.rpt && \
+	  $(ECO_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/scripts/eco_setup.tcl RUN_LOG_NAME_STEM=7_3_eco_slew_slow ECO_STEP=slew \
+	    ECO_SLEW_CORNER=slow ECO_INPUT_DB=$(ECO_BUILD)/eco_split.odb ECO_SDC=$(FLOW_DIR)/constraints/compositor.sdc \
+	    ECO_SPEF=$(ECO_BUILD)/eco_update.spef ECO_SLEW_TARGET_PS=$(KIT_ECO_SLEW_TARGET_PS) \
+	    ECO_SWAPS=$(ECO_REPORTS)_slew_slow_swaps.txt ECO_REPORT=$(ECO_REPORTS)_slew_slow.rpt && \
+	  awk '!seen[$$1]++' $(ECO_REPORTS)_clock_swaps.txt $(ECO_REPORTS)_slew_fast_swaps.txt \
+	    $(ECO_REPORTS)_slew_slow_swaps.txt > $(ECO_REPORTS)_first_swaps.txt && \
 	  $(ECO_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/scripts/eco_apply.tcl RUN_LOG_NAME_STEM=7_3_eco_first_apply \
 	    ECO_INPUT_DB=$(ECO_BUILD)/eco_split.odb ECO_OUTPUT_DB=$(ECO_BUILD)/eco_clock.odb \
 	    ECO_SWAPS=$(ECO_REPORTS)_first_swaps.txt && \

@@ -5,10 +5,18 @@
 # setup slack of -1435 ps (run eco-r3). With ECO_STEP = setup, cells on each worst setup path under
 # ECO_SETUP_TARGET_PS are swapped one flavour faster, the cell with the most hold slack at this corner first. A flavour
 # swap moves no pin and no wire. The update bars SLVT flip-flops, so no register is made SLVT. The fast, typical and
-# slow hold sessions (eco_hold.tcl) follow from these swaps. With ECO_STEP = slew, at the fast corner, where the
-# update's heavier wires raise slew most, the driver of each pin over ECO_SLEW_TARGET_PS is listed one flavour faster.
+# slow hold sessions (eco_hold.tcl) follow from these swaps. With ECO_STEP = slew, at the corner ECO_SLEW_CORNER
+# (fast or slow), the driver of each pin over ECO_SLEW_TARGET_PS is listed one flavour faster. The kit-update ECO runs
+# it at both: the update's heavier wires raise slew most at the fast corner, but run spare-3's ECO database failed the
+# slew limit at the slow corner only (one pin at 0.3301 ns against 0.32 ns), when the step looked at the fast one.
 set step $::env(ECO_STEP)
-set corner [expr {$step eq "slew" ? "fast" : "slow"}]
+set corner slow
+if {$step eq "slew"} {
+  set corner $::env(ECO_SLEW_CORNER)
+  if {$corner ni {fast slow}} {
+    error "eco_setup.tcl: ECO_SLEW_CORNER is '$corner', not fast or slow"
+  }
+}
 define_corners $corner
 foreach library $::env([expr {$corner eq "fast" ? "FAST_LIB_FILES" : "SLOW_LIB_FILES"}]) {
   read_liberty -corner $corner $library
@@ -132,7 +140,7 @@ if {$step eq "slew"} {
   if {$pins != [sta::max_slew_violation_count]} {
     error "eco_setup.tcl: read $pins slew violators of [sta::max_slew_violation_count] from report_check_types"
   }
-  say "pins over $::env(ECO_SLEW_TARGET_PS) ps at the fast corner: $pins, drivers to swap faster: [dict size $swaps]"
+  say "pins over $::env(ECO_SLEW_TARGET_PS) ps at the $corner corner: $pins, drivers to swap faster: [dict size $swaps]"
   write_swaps $swaps
   close $report
   exit
