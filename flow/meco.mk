@@ -104,6 +104,8 @@ MECO_DROUTE_END_ITER = 64
 # Each changed net's guide covers its pins' box and this many gcells round it. With one gcell, six nets of the gaze
 # clamp were left open beside two shorts that 64 passes did not clear; with four, the router ended clean.
 MECO_GUIDE_GCELLS = 4
+# The guides are laid in tiles of this many gcells a side (flow/scripts/meco_route.tcl).
+MECO_GUIDE_TILE_GCELLS = 8
 MECO_ORFS_BASE = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(FLOW_DIR)/config.mk \
   WORK_HOME=$(MECO_BUILD) \
@@ -119,6 +121,7 @@ MECO_ORFS = $(MECO_ORFS_BASE) NUM_CORES=$(FLOW_THREADS)
 MECO_ROUTE_ARGS = MECO_EDITED_DB=$(MECO_BUILD)/meco_edited.odb MECO_NETS=$(MECO_NETS) \
   MECO_ROUTED_DB=$(MECO_BUILD)/5_route.odb MECO_SCRATCH_DB=$(MECO_BUILD)/meco_scratch.odb \
   MECO_WINDOW_MARGIN=$(MECO_WINDOW_MARGIN_UM) MECO_DROUTE_END_ITER=$(MECO_DROUTE_END_ITER) MECO_GUIDE_GCELLS=$(MECO_GUIDE_GCELLS) \
+  MECO_GUIDE_TILE_GCELLS=$(MECO_GUIDE_TILE_GCELLS) \
   MECO_ROUTE_REPORT=$(MECO_BUILD)/reports/meco_route.rpt MECO_DRC_REPORT=$(MECO_BUILD)/reports/meco_route_drc.rpt \
   MECO_ANTENNA_REPORT=$(MECO_BUILD)/reports/meco_antenna.rpt
 

@@ -73,8 +73,8 @@ say [format "window: %.3f %.3f %.3f %.3f um, %d changed nets, %d to route" [expr
 # SCRATCH BLOCK
 # Cells more than the margin outside the window go, so the router reads only the window. Cells just outside it stay:
 # without them, the vias of kept wires that land on their pins broke the minimum area along the window's edge (666
-# markers). Only the changed nets keep guides: each gets one guide on every layer over its pins, a gcell wider all
-# round.
+# markers). Only the changed nets keep guides: each gets guides on every layer over its pins' box, MECO_GUIDE_GCELLS
+# gcells wider all round.
 set kept 0
 foreach net [$block getNets] {
   if {[$net isSpecial]} {
@@ -109,16 +109,30 @@ for {set level [$block getMinRoutingLayer]} {$level <= [$block getMaxRoutingLaye
 }
 set pin_layer [$tech findRoutingLayer 1]
 set widen [expr {$step * ([info exists ::env(MECO_GUIDE_GCELLS)] ? $::env(MECO_GUIDE_GCELLS) : 1)}]
+# The box is laid as square tiles of MECO_GUIDE_TILE_GCELLS gcells. Once few violations are left, the router routes
+# again in workers the size of each guide that meets a violation; a guide over a long net's whole box made a worker
+# of up to 186 x 85 um on run spare-3's database, where the router ran out of memory (23.6 GB) or stopped in an
+# allocation, both in its third such pass. A tile gives a worker of at most one tile's size.
+set tile [expr {$step * $::env(MECO_GUIDE_TILE_GCELLS)}]
+set guides 0
 foreach {net box} $routed {
   lassign $box left bottom right top
-  set guide [odb::new_Rect [expr {max($x1, $left / $step * $step - $widen)}] \
-    [expr {max($y1, $bottom / $step * $step - $widen)}] [expr {min($x2, ($right + $step - 1) / $step * $step + $widen)}] \
-    [expr {min($y2, ($top + $step - 1) / $step * $step + $widen)}]]
-  odb::dbGuide_create $net $pin_layer [lindex $layers 0] $guide 0
-  foreach layer $layers above [lrange $layers 1 end] {
-    odb::dbGuide_create $net $layer [expr {$above eq "" ? $layer : $above}] $guide 0
+  set gx1 [expr {max($x1, $left / $step * $step - $widen)}]
+  set gy1 [expr {max($y1, $bottom / $step * $step - $widen)}]
+  set gx2 [expr {min($x2, ($right + $step - 1) / $step * $step + $widen)}]
+  set gy2 [expr {min($y2, ($top + $step - 1) / $step * $step + $widen)}]
+  for {set tx $gx1} {$tx < $gx2} {incr tx $tile} {
+    for {set ty $gy1} {$ty < $gy2} {incr ty $tile} {
+      set guide [odb::new_Rect $tx $ty [expr {min($gx2, $tx + $tile)}] [expr {min($gy2, $ty + $tile)}]]
+      odb::dbGuide_create $net $pin_layer [lindex $layers 0] $guide 0
+      foreach layer $layers above [lrange $layers 1 end] {
+        odb::dbGuide_create $net $layer [expr {$above eq "" ? $layer : $above}] $guide 0
+      }
+      incr guides
+    }
   }
 }
+say "guides: $guides tiles of up to $::env(MECO_GUIDE_TILE_GCELLS) x $::env(MECO_GUIDE_TILE_GCELLS) gcells on [llength $layers] layers"
 $block setDieArea [odb::new_Rect $x1 $y1 $x2 $y2]
 $grid resetGrid
 $grid addGridPatternX $x1 [expr {($x2 - $x1) / $step + 1}] $step
