@@ -148,6 +148,8 @@ export FILL_CELLS = FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R 
 # setup swaps before it (backend.mk) bring the slow corner to 15 ps where they can, and no hold swap may then take a
 # path below 10 ps, which keeps release-4's +9.9 ps.
 export ECO_HOLD_MARGIN_PS = 7
+# The hold sessions list the endpoints under the margin again after each pass of swaps, up to this many passes.
+export ECO_HOLD_PASSES = 4
 export ECO_SETUP_MARGIN_PS = 10
 
 # FINISHING

@@ -121,88 +121,99 @@ say "hold margin $hold_margin ps, setup margin $setup_margin ps"
 set swaps 0
 set taken_back 0
 set unmended {}
+# A swap of a clock buffer on one path's launch side delays the capture clock of other paths, which can then fall
+# under the margin though they were above it when the endpoints were listed (run spare-4's first frozen ECO ended at
+# +6.1 ps for a 7 ps margin). The endpoints are therefore listed again after each pass, up to ECO_HOLD_PASSES
+# passes, until a pass swaps nothing.
 foreach corner $corners {
-  # The endpoints are named before any swap: a swap invalidates the path objects found before it.
-  set endpoints {}
-  foreach end [find_timing_paths -corner $corner -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
-    -slack_max $hold_margin] {
-    lappend endpoints [get_full_name [[$end vertex] pin]]
-  }
-  say "$corner corner: [llength $endpoints] endpoints under the hold margin"
-  foreach endpoint $endpoints {
-    set tried {}
-    # Up to eight swaps an endpoint, each followed by a fresh look at its worst hold path.
-    for {set round 0} {$round < 8} {incr round} {
+  for {set pass 1} {$pass <= $::env(ECO_HOLD_PASSES)} {incr pass} {
+    set swaps_before $swaps
+    set unmended {}
+    # The endpoints are named before any swap: a swap invalidates the path objects found before it.
+    set endpoints {}
+    foreach end [find_timing_paths -corner $corner -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
+      -slack_max $hold_margin] {
+      lappend endpoints [get_full_name [[$end vertex] pin]]
+    }
+    say "$corner corner, pass $pass: [llength $endpoints] endpoints under the hold margin"
+    foreach endpoint $endpoints {
+      set tried {}
+      # Up to eight swaps an endpoint, each followed by a fresh look at its worst hold path.
+      for {set round 0} {$round < 8} {incr round} {
+        set paths [find_timing_paths -corner $corner -path_delay min -to [get_pins $endpoint] -group_path_count 1]
+        if {[llength $paths] == 0} {
+          break
+        }
+        set path_end [lindex $paths 0]
+        set slack [slack_ps $path_end]
+        if {$slack >= $hold_margin} {
+          break
+        }
+        # Candidates: the instances along the data path, the endpoint's own register left out.
+        set candidates {}
+        set end_inst [get_full_name [get_cells -of_objects [get_pins $endpoint]]]
+        foreach pin [[$path_end path] pins] {
+          set inst [get_cells -of_objects $pin]
+          set name [get_full_name $inst]
+          if {$name eq $end_inst || [lsearch -exact $tried $name] >= 0} {
+            continue
+          }
+          set master [get_property $inst ref_name]
+          # Spare cells keep their flavour for a later metal-only change.
+          if {[slower_master $master] eq "" || [string match spare_* $name]} {
+            continue
+          }
+          # The launching register may be slowed; no other register, gate or fixed cell is.
+          if {[is_untouchable $master] && [llength $candidates] > 0} {
+            continue
+          }
+          if {[lsearch -exact [dict keys $candidates] $name] < 0} {
+            dict set candidates $name [instance_setup_slack $inst]
+          }
+        }
+        if {[dict size $candidates] == 0} {
+          break
+        }
+        set ranked [lsort -real -decreasing -stride 2 -index 1 $candidates]
+        set swapped 0
+        foreach {name setup} $ranked {
+          lappend tried $name
+          if {$setup < $setup_margin} {
+            continue
+          }
+          set inst [get_cells $name]
+          set master [get_property $inst ref_name]
+          set new_master [slower_master $master]
+          set lib_cell [lindex [get_lib_cells */$new_master] 0]
+          if {$lib_cell eq ""} {
+            continue
+          }
+          if {![dict exists $::original_master $name]} {
+            dict set ::original_master $name $master
+          }
+          replace_cell $inst $lib_cell
+          if {[instance_setup_slack $inst] < $setup_margin} {
+            replace_cell $inst [lindex [get_lib_cells */$master] 0]
+            incr taken_back
+            continue
+          }
+          say "  $endpoint ($corner, [format %.1f $slack] ps): $name $master -> $new_master,\
+   setup [format %.1f [instance_setup_slack $inst]] ps"
+          incr swaps
+          set swapped 1
+          break
+        }
+        if {!$swapped} {
+          break
+        }
+      }
       set paths [find_timing_paths -corner $corner -path_delay min -to [get_pins $endpoint] -group_path_count 1]
-      if {[llength $paths] == 0} {
-        break
-      }
-      set path_end [lindex $paths 0]
-      set slack [slack_ps $path_end]
-      if {$slack >= $hold_margin} {
-        break
-      }
-      # Candidates: the instances along the data path, the endpoint's own register left out.
-      set candidates {}
-      set end_inst [get_full_name [get_cells -of_objects [get_pins $endpoint]]]
-      foreach pin [[$path_end path] pins] {
-        set inst [get_cells -of_objects $pin]
-        set name [get_full_name $inst]
-        if {$name eq $end_inst || [lsearch -exact $tried $name] >= 0} {
-          continue
-        }
-        set master [get_property $inst ref_name]
-        # Spare cells keep their flavour for a later metal-only change.
-        if {[slower_master $master] eq "" || [string match spare_* $name]} {
-          continue
-        }
-        # The launching register may be slowed; no other register, gate or fixed cell is.
-        if {[is_untouchable $master] && [llength $candidates] > 0} {
-          continue
-        }
-        if {[lsearch -exact [dict keys $candidates] $name] < 0} {
-          dict set candidates $name [instance_setup_slack $inst]
-        }
-      }
-      if {[dict size $candidates] == 0} {
-        break
-      }
-      set ranked [lsort -real -decreasing -stride 2 -index 1 $candidates]
-      set swapped 0
-      foreach {name setup} $ranked {
-        lappend tried $name
-        if {$setup < $setup_margin} {
-          continue
-        }
-        set inst [get_cells $name]
-        set master [get_property $inst ref_name]
-        set new_master [slower_master $master]
-        set lib_cell [lindex [get_lib_cells */$new_master] 0]
-        if {$lib_cell eq ""} {
-          continue
-        }
-        if {![dict exists $::original_master $name]} {
-          dict set ::original_master $name $master
-        }
-        replace_cell $inst $lib_cell
-        if {[instance_setup_slack $inst] < $setup_margin} {
-          replace_cell $inst [lindex [get_lib_cells */$master] 0]
-          incr taken_back
-          continue
-        }
-        say "  $endpoint ($corner, [format %.1f $slack] ps): $name $master -> $new_master,\
- setup [format %.1f [instance_setup_slack $inst]] ps"
-        incr swaps
-        set swapped 1
-        break
-      }
-      if {!$swapped} {
-        break
+      if {[llength $paths] > 0 && [slack_ps [lindex $paths 0]] < 0} {
+        lappend unmended "$endpoint ($corner, [format %.1f [slack_ps [lindex $paths 0]]] ps)"
       }
     }
-    set paths [find_timing_paths -corner $corner -path_delay min -to [get_pins $endpoint] -group_path_count 1]
-    if {[llength $paths] > 0 && [slack_ps [lindex $paths 0]] < 0} {
-      lappend unmended "$endpoint ($corner, [format %.1f [slack_ps [lindex $paths 0]]] ps)"
+    if {$swaps == $swaps_before} {
+      break
     }
   }
 }
