@@ -133,6 +133,10 @@ export SCAN_IN_BUFFER_CELL = HB4xp67_ASAP7_75t_R
 # Paths from input ports are repaired at global route as if each input's minimum delay were this much earlier
 # (grt_post.tcl), since run spare-3's AXI read-data inputs lost about 12 ps of hold from there to the routed database.
 export INPUT_HOLD_GUARD_PS = 15
+# A register output net whose loads read over this slew with placement parasitics gets a buffer of this kind at
+# its driver at global route (grt_post.tcl), since the kit-update ECO cannot make a flip-flop faster.
+export REGISTER_NET_SLEW_PS = 180
+export REGISTER_NET_BUFFER_CELL = BUFx4f_ASAP7_75t_L
 # Hold is repaired at global route with the same 10 ps of margin as after the tree. Run backend-1's routed hold came
 # out up to 34 ps below the global-route estimate, but a larger margin is out of reach for the repair: 35 ps left
 # 12,196 endpoints and 20 ps 7,346, mostly scan inputs, fixed at about one buffer a step and 60 steps a minute (run

@@ -250,6 +250,51 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
   lappend ::scan_in_buffers $delay
 }
 
+# REGISTER OUTPUT NETS
+# The kit-update ECO mends a slew only by a faster flavour of the driver, and the update bars SLVT flip-flops, so a
+# register's output net must keep its margin in the base. In runs spare-3 and spare-4 the 92 um net from
+# u_fetch_scheduler/beat_data[113] to u_fetch_scheduler/_13313_ read 303.7 ps at the slow corner routed and 330.1 ps
+# under the update (limit 320 ps), where placement parasitics had given it 193 ps and the repair left it alone. Each
+# register output net whose loads read over REGISTER_NET_SLEW_PS with placement parasitics gets a buffer at its
+# driver, of a kind whose flavour the kit-update ECO can change; the repair below then sees the new nets.
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+set register_nets {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isSequential] || [$master isBlock] || [string match spare_* [$inst getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} {
+      continue
+    }
+    set worst 0.0
+    foreach load [$net getITerms] {
+      if {[$load isInputSignal]} {
+        set pin [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]]
+        set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+      }
+    }
+    if {$worst > $::env(REGISTER_NET_SLEW_PS)} {
+      lappend register_nets [list [$net getName] [$inst getLocation] $worst]
+    }
+  }
+}
+set units [[ord::get_db] getDbuPerMicron]
+set serial 0
+foreach entry $register_nets {
+  lassign $entry net_name location worst
+  lassign $location x y
+  insert_buffer -buffer_cell $::env(REGISTER_NET_BUFFER_CELL) -net $net_name -buffer_name register_net_buffer_[incr serial]_ \
+    -net_name register_net_[set serial]_ -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]]
+}
+puts "Register output nets: [llength $register_nets] over $::env(REGISTER_NET_SLEW_PS) ps with placement parasitics, each given a $::env(REGISTER_NET_BUFFER_CELL) at its driver"
+
 # INPUT HOLD GUARD
 # A path from an input port is one or two cells long, and its routed hold came out up to about 12 ps below the
 # estimate here: run spare-3's AXI read-data inputs to u_axi_read_port/beat, registers clocked 24 ps after clk_noc's
