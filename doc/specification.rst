@@ -629,10 +629,18 @@ update ECO below). The 5 ps of hold also covers the 4 to 6 ps by which hold insi
 timing.
 
 Hold and slew are repaired at global route, hold with 10 ps of margin and slew to 30% below the 0.32 ns limit,
-because the routed wires come out slower than their estimate there. The last few picoseconds of hold are mended on
-the routed database by the hold ECO, which first swaps cells on each path under 15 ps of setup one flavour faster, and
-then swaps cells on a missing hold path one flavour slower (SLVT to LVT, LVT to RVT) until the path has 6 ps, keeping
-10 ps of setup on every path it slows. The global-route repair stops at 0 ps of setup, and release 1.1's frozen
+because the routed wires come out slower than their estimate there. Paths from input ports are repaired as if each
+input's minimum delay were 15 ps earlier (``INPUT_HOLD_GUARD_PS``): the repair reads a copy of the SDC with those
+delays and the SDC itself afterwards, since run spare-3's AXI read-data inputs, one or two cells to registers clocked
+24 to 36 ps after the port delays' reference, lost about 12 ps of hold from global route to the routed database.
+Before the repair, each register output net whose loads read over 180 ps of slew with placement parasitics gets a
+BUFx4f at its driver (``REGISTER_NET_SLEW_PS``), because the kit-update ECO can make a driver faster only by flavour
+and the update bars SLVT flip-flops: in runs spare-3 and spare-4 a 92 um net from a flip-flop read 193 ps there,
+303.7 ps routed at the slow corner and 330.1 ps under the update. The last few picoseconds of hold are mended on the
+routed database by the hold ECO, which first swaps cells on each path under 15 ps of setup one flavour faster, and
+then swaps cells on a missing hold path one flavour slower (SLVT to LVT, LVT to RVT) until the path has 7 ps,
+keeping 10 ps of setup on every path it slows. A swap of a clock buffer on the launch side delays the capture clock
+of other paths, so the endpoints under the margin are listed again after each pass, up to four passes. The global-route repair stops at 0 ps of setup, and release 1.1's frozen
 database signed off at +9.9 ps. In this kit the three flavours
 of a cell differ only in their implant layer, so no wire moves. The ECO times one corner a session, as the sign-off
 does, because the port delays refer to the register nearest each corner's mean clock arrival.
@@ -680,9 +688,10 @@ fallback. Every session times with the update's extraction, one corner a session
    rectangles, the router left no violation and no pin over 310 ps, and the sign-off's routing item passed.
 3. Clock gates whose registers arrive after 335 ps at the slow corner are made SLVT, which brings the latest gated
    branches in by a few picoseconds.
-4. The driver of each pin still over 310 ps of slew at the fast corner is made one flavour faster.
+4. The driver of each pin still over 310 ps of slew at the fast or the slow corner is made one flavour faster. A
+   flip-flop driver has no faster flavour under the update; the base buffers such nets (above).
 5. Cells on each path under 10 ps of setup at the slow corner are made one flavour faster, registers excepted.
-6. The hold ECO of the frozen flow then runs at the fast, typical and slow corners with 6 ps of hold margin and 5 ps
+6. The hold ECO of the frozen flow then runs at the fast, typical and slow corners with 7 ps of hold margin and 5 ps
    of setup margin.
 7. With step 2, short path ends that the GDS merge would join are removed (scripts/wire_ends.py): where the
    router ended a path with a segment of a few nanometres and zero extension, KLayout's DEF reader joins it into the
@@ -818,8 +827,12 @@ sign-off's ``nets_rerouted`` goal is bounded by the derivation's count. Routed o
 9.5 minutes on pin access and 10.6 minutes a pass, and stopped on wires it could not rip up (run meco-route-1).
 flow/scripts/meco_route.tcl therefore routes in a scratch copy of the edited database cut to a window 5 um around
 the changed nets' pins, with the cells up to 5 um beyond it kept, so that kept vias on their pins still see them.
-Every other net keeps its wire as an obstacle and loses its guides, because the router rips up only nets that have
-guides, and the changed nets get one guide a layer over their pins. The session stops on any router violation,
+Every other net keeps its wire as an obstacle and loses its guides, because the router's passes rip up only nets
+that have guides. The pass that the router numbers 17 rips up every net, and in run spare-4 it broke six unchanged
+nets, so the route ends before it (``MECO_DROUTE_END_ITER = 17``, passes 0 to 16). The changed nets get guides on every layer over their
+pins' box and four gcells round it, laid as tiles of 8 gcells: once few violations are left, the router works in
+boxes the size of each guide that meets one, and a long net's single guide had made boxes too large to route in
+(run spare-3, where the router ran out of memory or stopped in an allocation). The session stops on any router violation,
 antenna violation or unrouted changed net, and scripts/meco_splice.py then copies the changed nets' wires, patch
 rectangles included, into the edited database and checks that each copy has the same shapes. Neither session
 extracts. The stock finishing steps then extract and stream with the update's rules, as for the kit-update ECO.
