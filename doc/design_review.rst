@@ -279,8 +279,11 @@ and a metal-only ECO) against the requirements, the interface specification, the
      - serious
      - Fixed in the plan. The floors are +6.1 ps on the frozen base, +6.4 ps on the kit-update ECO and +6 ps on the
        metal-only ECO, all at the fast corner.
-     - sign-off slack items of the three databases. Not met yet: run spare-3 read +0.2 ps frozen and +1.6 ps on
-       the kit-update ECO (AXI read-data inputs to late-clocked ``beat`` registers); open
+     - sign-off slack items of the three databases. Run spare-3 read +0.2 ps frozen and +1.6 ps on the kit-update
+       ECO (AXI read-data inputs to late-clocked ``beat`` registers). With input paths repaired to 15 ps more hold
+       at global route and the hold ECO at 7 ps in passes, run spare-4's frozen base signed off at +7.0 ps and its
+       kit-update ECO read +7.3 ps by the flow's timing (not signed off: a slew miss). Met on the frozen base only;
+       open until a release run
    * - 32
      - Earlier incremental routes extracted parasitics in the same session before routing, which drops the router's
        patch rectangles (probe rcx-1), and after ``global_route -end_incremental`` every net had a guide, so the

@@ -176,7 +176,8 @@ Hold margin for flat timing
 ---------------------------
 
 Hold inside the block is repaired to 10 ps of margin at global route and 6 ps by the hold ECO on the routed database
-(6 ps in the kit-update ECO too). The sign-off's worst hold slack is +6.1 ps at the fast corner on the frozen
+(6 ps in the kit-update ECO too) in release 1.1; the flow of release 1.2 repairs input paths to 15 ps more at global
+route and aims at 7 ps in both hold ECOs (run spare-4's frozen base: +7.0 ps). The sign-off's worst hold slack is +6.1 ps at the fast corner on the frozen
 database and +6.4 ps on the ECO database (release-4; release 1.0 had +4.1 and +5.2 ps). The sign-off command's notes
 on closing report hold inside an ASAP7 block 4 to 6 ps worse in flat chip timing than alone, so both databases keep at least the upper end of that:
 the chip should still time the block flat (both netlists, a SPEF per instance) before

@@ -829,7 +829,7 @@ flow/scripts/meco_route.tcl therefore routes in a scratch copy of the edited dat
 the changed nets' pins, with the cells up to 5 um beyond it kept, so that kept vias on their pins still see them.
 Every other net keeps its wire as an obstacle and loses its guides, because the router's passes rip up only nets
 that have guides. The pass that the router numbers 17 rips up every net, and in run spare-4 it broke six unchanged
-nets, so the route ends before it (``MECO_DROUTE_END_ITER = 17``, passes 0 to 16). The changed nets get guides on every layer over their
+nets, so the route ends before it (``MECO_DROUTE_END_ITER = 16``, passes 0 to 16). The changed nets get guides on every layer over their
 pins' box and four gcells round it, laid as tiles of 8 gcells: once few violations are left, the router works in
 boxes the size of each guide that meets one, and a long net's single guide had made boxes too large to route in
 (run spare-3, where the router ran out of memory or stopped in an allocation). The session stops on any router violation,

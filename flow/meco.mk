@@ -101,8 +101,8 @@ meco-prove: meco-apply
 MECO_ROUTE_THREADS = 3
 MECO_WINDOW_MARGIN_UM = 5
 # The pass that the router numbers 17 rips up every net in the window, unchanged ones too, and in run spare-4 it broke
-# six of them (DRT-0206), so the route ends before it (passes 0 to 16).
-MECO_DROUTE_END_ITER = 17
+# six of them (DRT-0206), so the route ends before it. The router runs passes 0 to MECO_DROUTE_END_ITER.
+MECO_DROUTE_END_ITER = 16
 # Each changed net's guide covers its pins' box and this many gcells round it. With one gcell, six nets of the gaze
 # clamp were left open beside two shorts that 64 passes did not clear; with four, the router ended clean.
 MECO_GUIDE_GCELLS = 4

@@ -66,3 +66,6 @@ spare-3,2026-12-23,6d6eb18,ca87b6b,spare-cell base on the dev build with two sca
 spare-3-eco,2026-12-23,6d6eb18,ca87b6b,kit-update ECO on spare-3 by 23 flavour swaps: sign-off FAILS electrical (one pin at 0.3301 ns at SS),+12.5 (flow; update),,,,,,,,,87929,21.92,spare-3.rst
 spare-3-meco,2026-12-23,6d6eb18+patch,fb3f8e5,metal-only ECO on spare-3's kit-update database: derived and proved (41 spares; 139 nets); window route stopped in the router (memory; vector allocation),,,,,,,,,,,,spare-3.rst
 ci-20,2026-12-23,6d6eb18,5b32caa,CI from a clean clone of the spare-3 flow (passed; 821 s),-,-,-,-,-,,,,,,,ci-20.rst
+spare-4,2026-12-23,6d6eb18,d0dcc6d,spare-cell base on a new machine with input paths repaired to 15 ps more hold and the hold ECO at 7 ps in passes: routed (0 violations) and signed off (SIGNOFF PASS; 27 passed),+15.4,0.0,,,+7.0 (fast),0,0,12685,56.88,88027,,spare-4.rst
+spare-4-eco,2026-12-23,6d6eb18,d0dcc6d,kit-update ECO on spare-4 by 29 flavour swaps; one slow-corner pin at 330.1 ps behind a flip-flop that no swap mends (not signed off),+10.7 (flow; update; a scan head timed from scan_in),,,,+7.3 (fast; flow),,,,,,,spare-4.rst
+spare-4-meco,2026-12-23,6d6eb18+patch,27ae624,metal-only route trial on spare-4's frozen database with tiled guides: two M2 shorts left at spare outputs under unchanged nets; the router's pass 17 broke six unchanged nets,,,,,,,2,,,,,spare-4.rst
