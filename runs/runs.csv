@@ -69,3 +69,8 @@ ci-20,2026-12-23,6d6eb18,5b32caa,CI from a clean clone of the spare-3 flow (pass
 spare-4,2026-12-23,6d6eb18,d0dcc6d,spare-cell base on a new machine with input paths repaired to 15 ps more hold and the hold ECO at 7 ps in passes: routed (0 violations) and signed off (SIGNOFF PASS; 27 passed),+15.4,0.0,,,+7.0 (fast),0,0,12685,56.88,88027,,spare-4.rst
 spare-4-eco,2026-12-23,6d6eb18,d0dcc6d,kit-update ECO on spare-4 by 29 flavour swaps; one slow-corner pin at 330.1 ps behind a flip-flop that no swap mends (not signed off),+10.7 (flow; update; a scan head timed from scan_in),,,,+7.3 (fast; flow),,,,,,,spare-4.rst
 spare-4-meco,2026-12-23,6d6eb18+patch,27ae624,metal-only route trial on spare-4's frozen database with tiled guides: two M2 shorts left at spare outputs under unchanged nets; the router's pass 17 broke six unchanged nets,,,,,,,2,,,,,spare-4.rst
+spare-5,2026-12-23,6d6eb18,f6598c0,spare-cell base with register output nets buffered at global route: routed (0 violations); sign-off FAILS electrical (slew 0.3286 ns at SS and 0.3299 ns at FF on long repair-buffered nets),+17.9,0.0,,,+7.0 (fast),0,0,12683,56.88,87868,,spare-5.rst
+spare-5-eco,2026-12-23,6d6eb18,f6598c0,kit-update ECO on spare-5 by 20 flavour swaps: sign-off FAILS electrical at every corner (0.3484 ns at SS),+12.8 (flow; update),,,,+7.1 (fast; flow),,,,,,,spare-5.rst
+spare-5-meco,2026-12-23,6d6eb18+patch,42e258e,metal-only route on spare-5's kit-update database: one M2 short left from pass 3 to 16; stopped in pass 17,,,,,,,1,,,,,spare-5.rst
+ci-21,2026-12-23,6d6eb18,27ae624,CI from a clean clone of the spare-4 flow (passed; 690 s),-,-,-,-,-,,,,,,,ci-21.rst
+ci-22,2026-12-23,6d6eb18,f6598c0,CI from a clean clone of the spare-5 flow (passed; 696 s),-,-,-,-,-,,,,,,,ci-21.rst

@@ -33,6 +33,16 @@ swaps, +7.0 ps after; typical +14.4 ps and slow +24.1 ps needed none.
 Frozen base: sign-off
 ---------------------
 
+``SIGNOFF FAIL compositor (not signed off): 26 passed; failed: electrical; not applicable: lock, frozen, antenna,
+rebuilt, levels, faults, record``.
+
+.. code-block:: text
+
+   setup  +17.9 ps (SS)            hold  +7.0 ps (FF)
+   port skew 32.6 ps               clock skew 59.7 ps        clock-pin slew at TT 46.6 ps
+   placed cells 87,868, cell area 12,683 um2, wire 624,408 um, power at TT 114.03 mW
+   IR drop VDD 1.76%, VSS 1.40%
+
 The electrical item fails (9 of 13 items pass):
 
 .. code-block:: text
