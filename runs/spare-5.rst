@@ -64,6 +64,18 @@ limit on global-route parasitics):
 
 The cause is not traced further. The base of this run is not signed off.
 
+Own checks on the frozen database (``make signoff-own-checks``), all pass:
+
+.. code-block:: text
+
+   CLOCK-TREE PASS: insertion delay 334.3 ps, skew 63.1 ps over 10525 flip-flops and 12 SRAM clock pins
+   SCAN-SHIFT PASS: 16 chains, lengths 809 to 815, 1631 shift cycles per chain in 3 runs
+   FOUR-STATE PASS; CHECK-FLOORPLAN PASS; VT-SHARE PASS: SLVT is 21.92% of 87868 logic cells
+   readiness: 237 windows of 40 x 40 um; fewest spare gates 30 and fewest spare flops 2 at (2, 92) um; 231 of 237
+     windows hold at least 30 gates and 4 flops
+   reach: every logic cell has a spare group centre within 13.1 um
+   SPARE-CELLS PASS: 129 groups whole, 2322 spare cells with their masters, none in use
+
 Kit-update ECO
 --------------
 
@@ -76,8 +88,10 @@ Kit-update ECO
    fast corner hold 6.5 to 7.1 ps in two passes, 3 swaps
    20 cells swapped in all
 
-``u_fetch_scheduler/_13313_/B`` is no longer among the pins over 310 ps. Its sign-off (``make signoff-eco-run``)
-fails electrical at every corner on the same long nets as the frozen base, worse under the update:
+``u_fetch_scheduler/_13313_/B`` is no longer among the pins over 310 ps. Its sign-off (``make signoff-eco-run``):
+``SIGNOFF FAIL compositor_eco (not signed off): 27 passed; failed: electrical; not applicable: lock, antenna,
+rebuilt, levels, faults, record``; the frozen item and the goals pass. Electrical fails at every corner on the same
+long nets as the frozen base, worse under the update:
 
 .. code-block:: text
 
