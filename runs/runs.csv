@@ -74,3 +74,4 @@ spare-5-eco,2026-12-23,6d6eb18,f6598c0,kit-update ECO on spare-5 by 20 flavour s
 spare-5-meco,2026-12-23,6d6eb18+patch,42e258e,metal-only route on spare-5's kit-update database: one M2 short left from pass 3 to 16; stopped in pass 17,,,,,,,1,,,,,spare-5.rst
 ci-21,2026-12-23,6d6eb18,27ae624,CI from a clean clone of the spare-4 flow (passed; 690 s),-,-,-,-,-,,,,,,,ci-21.rst
 ci-22,2026-12-23,6d6eb18,f6598c0,CI from a clean clone of the spare-5 flow (passed; 696 s),-,-,-,-,-,,,,,,,ci-21.rst
+ci-23,2026-12-24,6d6eb18,18d17b3,CI from a clean clone with the run records of spare-4 and spare-5 (passed; 619 s),-,-,-,-,-,,,,,,,ci-21.rst
