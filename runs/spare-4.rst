@@ -12,7 +12,7 @@ What changed against run spare-3
 - Global route (d685b96, e4a248d): paths from input ports are repaired as if every input's minimum delay were
   ``INPUT_HOLD_GUARD_PS`` = 15 ps earlier. The hook writes a copy of the SDC with the seven ``-min 0`` input delays
   at ``-min -15``, reads it for the repair and reads the SDC again afterwards. The first try stopped when the SDC was
-  read the second time: the port-delay helper's record of ports with a reference pin outlived ``clear_sta``
+  read the second time: the port-delay procedures' record of ports with a reference pin outlived ``clear_sta``
   (``cmd_valid already has an input delay with a reference pin``); the record is now emptied with the timer. A
   scratch session on the tree database showed the guard: ``axi_rdata[5]`` to ``u_axi_read_port/beat[9]`` read
   -39.66 ps before, -54.66 ps with the guarded copy and -39.66 ps again after.

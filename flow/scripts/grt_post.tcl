@@ -302,7 +302,7 @@ puts "Register output nets: [llength $register_nets] over $::env(REGISTER_NET_SL
 # them only to +0.2 ps at the fast corner. For the repair below, the constraints are read from a copy of the SDC in
 # which every input's minimum delay is INPUT_HOLD_GUARD_PS earlier, so that these paths are repaired to that much more
 # hold than the rest; the SDC itself is read again after the repair.
-# clear_sta drops every input delay, so the record that the SDC's port-delay helper keeps of ports with a reference
+# clear_sta drops every input delay, so the record that the SDC's port-delay procedures keep of ports with a reference
 # pin is emptied too; kept, it refuses the next read's delays on the same ports.
 proc read_constraints_with {sdc} {
   sta::clear_sta
