@@ -60,6 +60,8 @@ MECO_SEQ_LIBERTY = $(MECO_LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
 MECO_OPENROAD_PYTHON = openroad -python -no_init -no_splash -exit
 MECO_MODEL_ARGS = --patched-rtl $(FLOW_ROOT)/$(MECO_SOURCE)/rtl --liberty $(MECO_LIBERTY) --seq-liberty $(MECO_SEQ_LIBERTY)
 MECO_EDITS = $(MECO_BUILD)/meco_edits.tcl
+# Spare cells that an earlier try of the route could not reach (scripts/meco_avoid.py), which the derivation skips.
+MECO_AVOID = $(MECO_BUILD)/meco_avoid.txt
 MECO_NETS = $(MECO_BUILD)/meco_nets.txt
 # The kit-update ECO builds the start database; a trial on another database sets MECO_AFTER empty.
 MECO_AFTER ?= kit-eco-finish
@@ -68,9 +70,10 @@ MECO_AFTER ?= kit-eco-finish
 
 meco-derive: $(MECO_AFTER) meco-source
 	mkdir -p $(MECO_BUILD)/reports $(MECO_BUILD)/logs
+	touch $(MECO_AVOID)
 	rm -f $(MECO_EDITS) $(MECO_NETS)
 	$(MECO_OPENROAD_PYTHON) $(FLOW_ROOT)/scripts/meco_derive.py --db $(MECO_INPUT_DB) --base-rtl $(FLOW_ROOT)/rtl \
-	  $(MECO_MODEL_ARGS) --work $(MECO_BUILD)/derive --edits $(MECO_EDITS) \
+	  $(MECO_MODEL_ARGS) --work $(MECO_BUILD)/derive --edits $(MECO_EDITS) --avoid $(MECO_AVOID) \
 	  --report $(MECO_BUILD)/reports/meco_derive.rpt > $(MECO_BUILD)/logs/8_1_meco_derive.log 2>&1
 	sed -n '/^# Nets whose pin list changes: /,/^[^#]/s/^#   \(\S\+\)$$/\1/p' $(MECO_EDITS) > $(MECO_NETS)
 	test "$$(wc -l < $(MECO_NETS))" -eq "$$(sed -n 's/^# Nets whose pin list changes: \([0-9]*\)$$/\1/p' $(MECO_EDITS))"
@@ -127,9 +130,29 @@ MECO_ROUTE_ARGS = MECO_EDITED_DB=$(MECO_BUILD)/meco_edited.odb MECO_NETS=$(MECO_
   MECO_ROUTE_REPORT=$(MECO_BUILD)/reports/meco_route.rpt MECO_DRC_REPORT=$(MECO_BUILD)/reports/meco_route_drc.rpt \
   MECO_ANTENNA_REPORT=$(MECO_BUILD)/reports/meco_antenna.rpt
 
-.PHONY: meco meco-route meco-finish meco-finish-run meco-checks signoff-meco-run
+.PHONY: meco meco-route meco-route-once meco-finish meco-finish-run meco-checks signoff-meco-run
 
-meco-route: meco-prove
+# A spare's output under other nets' fixed wires can be out of the router's reach: in runs spare-4 and spare-5 the
+# outputs of spare_02_01_nand2_0 and spare_02_01_nor2_1, under M2 wires of unchanged seam-blender nets, kept an M2
+# short through every pass. A route that ends with violations therefore names the spares on the violating changed
+# nets (scripts/meco_avoid.py), and the derivation, edits, proof and route are made again without them, up to
+# MECO_ROUTE_TRIES times in all. The list starts empty on each run, so the result follows from the start database and
+# the scripts alone.
+MECO_ROUTE_TRIES = 3
+
+meco-route: $(MECO_AFTER)
+	mkdir -p $(MECO_BUILD)/reports
+	: > $(MECO_AVOID)
+	for try in $$(seq 1 $(MECO_ROUTE_TRIES)); do \
+	  rm -f $(MECO_BUILD)/reports/meco_route_drc.rpt; \
+	  if $(MAKE) --no-print-directory meco-route-once MECO_AFTER=; then echo "meco-route: clean on try $$try"; exit 0; fi; \
+	  echo "meco-route: try $$try of $(MECO_ROUTE_TRIES) did not end clean"; \
+	  if [ $$try -eq $(MECO_ROUTE_TRIES) ]; then exit 1; fi; \
+	  $(MECO_OPENROAD_PYTHON) $(FLOW_ROOT)/scripts/meco_avoid.py --db $(MECO_BUILD)/meco_edited.odb \
+	    --drc $(MECO_BUILD)/reports/meco_route_drc.rpt --nets $(MECO_NETS) --avoid $(MECO_AVOID) || exit 1; \
+	done
+
+meco-route-once: meco-prove
 	rm -f $(MECO_BUILD)/5_route.odb $(MECO_BUILD)/reports/meco_route.rpt
 	$(MECO_ORFS_BASE) NUM_CORES=$(MECO_ROUTE_THREADS) run RUN_SCRIPT=$(FLOW_DIR)/scripts/meco_route.tcl \
 	  RUN_LOG_NAME_STEM=8_4_meco_route $(MECO_ROUTE_ARGS)
@@ -144,7 +167,7 @@ meco-route: meco-prove
 # the patch, the sign-off's bound, the base RTL or a script of the chain changes, so the sign-off line and the
 # hand-off after the own checks find it made.
 MECO_FINISH_INPUTS = --files $(MECO_INPUT_DB) $(FLOW_ROOT)/$(MECO_PATCH) $(FLOW_ROOT)/$(MECO_CONFIG) $(FLOW_DIR)/meco.mk \
-  $(addprefix $(FLOW_ROOT)/scripts/,meco_source.py meco_derive.py meco_logic.py meco_bound.py meco_prove.py) \
+  $(addprefix $(FLOW_ROOT)/scripts/,meco_source.py meco_derive.py meco_logic.py meco_bound.py meco_prove.py meco_avoid.py) \
   $(addprefix $(FLOW_DIR)/scripts/,meco_apply.tcl meco_route.tcl meco_splice.py) $(wildcard $(FLOW_ROOT)/rtl/*.sv) \
   --sections FINISHING
 

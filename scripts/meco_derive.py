@@ -33,6 +33,7 @@ def main():
     parser.add_argument("--work", required=True)
     parser.add_argument("--edits", required=True)
     parser.add_argument("--report", required=True)
+    parser.add_argument("--avoid", help="spare cells not to use, one a line (written by meco_avoid.py)")
     args = parser.parse_args()
     os.makedirs(args.work, exist_ok=True)
     log = os.path.join(args.work, "meco_derive.log")
@@ -43,7 +44,11 @@ def main():
     db = odb.dbDatabase.create()
     odb.read_db(db, args.db)
     block = db.getChip().getBlock()
-    spares = Spares(block)
+    avoid = []
+    if args.avoid:
+        with open(args.avoid) as handle:
+            avoid = [line.split()[0] for line in handle if line.strip() and not line.startswith("#")]
+    spares = Spares(block, avoid)
     cells = logic.read_liberty_cells(args.liberty, set(logic.combinational_masters(block)) | spares.masters())
     boundary = dict(item.split("=", 1) for item in args.boundary)
     unit = logic.DatabaseUnit(block, args.prefix, boundary, cells)
@@ -55,6 +60,8 @@ def main():
                               args.seq_liberty, known, args.work, "patched", log)
     points = align_points(unit.model, base, patched)
     report.say(f"database {args.db}: {len(points)} points of {args.prefix} ({len(unit.registers)} registers)")
+    if avoid:
+        report.say(f"spare cells not used, after an earlier route could not reach them: {' '.join(avoid)}")
 
     # CHANGED POINTS
     variables = sorted(set(base.variables) | set(patched.variables) | set(unit.model.variables))
@@ -356,9 +363,12 @@ def network_counterexample(network, point, unit, patched, work, log):
 class Spares:
     """Free spare cells by group: a spare is free while its output drives nothing and its inputs are tied."""
 
-    def __init__(self, block):
+    def __init__(self, block, avoid=()):
         self.block = block
         self.cells = {}
+        for name in avoid:
+            if block.findInst(name) is None or not SPARE_NAME.fullmatch(name):
+                sys.exit(f"meco_derive.py: {name}, listed to avoid, is not a spare cell of the database")
         self.ties = {}
         self.used = set()
         to_micron = 1.0 / block.getDbUnitsPerMicron()
@@ -378,6 +388,8 @@ class Spares:
                 continue
             output = [iterm for iterm in instance.getITerms() if iterm.isOutputSignal()][0]
             if output.getNet() is not None and len(net_loads(block, output.getNet().getName())):
+                continue
+            if instance.getName() in avoid:
                 continue
             # A spare that an earlier change has wired, even with its output still open, is not free.
             inputs = [iterm.getNet() for iterm in instance.getITerms() if iterm.isInputSignal()]
