@@ -629,8 +629,12 @@ update ECO below). The 5 ps of hold also covers the 4 to 6 ps by which hold insi
 timing.
 
 Hold and slew are repaired at global route, hold with 10 ps of margin and slew to 30% below the 0.32 ns limit,
-because the routed wires come out slower than their estimate there. Paths from input ports are repaired as if each
-input's minimum delay were 15 ps earlier (``INPUT_HOLD_GUARD_PS``): the repair reads a copy of the SDC with those
+because the routed wires come out slower than their estimate there. The same repair cuts every net longer than
+100 um with buffers (``GLOBAL_ROUTE_MAX_WIRE_UM``): on long resistive nets the global-route estimate read under two
+thirds of the routed slew, so that run spare-5 failed the limit on a 141 um net from a BUFx3 (328.6 ps routed, under
+150 ps estimated) and on the return FIFO's test-enable nets from BUFx24 repeaters (up to 329.9 ps at FF, 191.9 ps
+estimated), and no margin on slew alone reaches those few without buffering every net. Paths from input ports are
+repaired as if each input's minimum delay were 15 ps earlier (``INPUT_HOLD_GUARD_PS``): the repair reads a copy of the SDC with those
 delays and the SDC itself afterwards, since run spare-3's AXI read-data inputs, one or two cells to registers clocked
 24 to 36 ps after the port delays' reference, lost about 12 ps of hold from global route to the routed database.
 Before the repair, each register output net whose loads read over 180 ps of slew with placement parasitics gets a
@@ -833,7 +837,12 @@ nets, so the route ends before it (``MECO_DROUTE_END_ITER = 16``, passes 0 to 16
 pins' box and four gcells round it, laid as tiles of 8 gcells: once few violations are left, the router works in
 boxes the size of each guide that meets one, and a long net's single guide had made boxes too large to route in
 (run spare-3, where the router ran out of memory or stopped in an allocation). The session stops on any router violation,
-antenna violation or unrouted changed net, and scripts/meco_splice.py then copies the changed nets' wires, patch
+antenna violation or unrouted changed net. A spare's output under other nets' fixed wires can be out of the
+router's reach (in runs spare-4 and spare-5 the outputs of two spares of group 02_01 kept an M2 short through every
+pass), so after a route that ends with violations scripts/meco_avoid.py lists the spare cells on the violating
+changed nets, and the derivation, edits, proof and route are made again without them, up to three tries in all
+(``MECO_ROUTE_TRIES``); the list starts empty on each run. On spare-5's kit-update database the second try ended
+clean (run spare-6). scripts/meco_splice.py then copies the changed nets' wires, patch
 rectangles included, into the edited database and checks that each copy has the same shapes. Neither session
 extracts. The stock finishing steps then extract and stream with the update's rules, as for the kit-update ECO.
 

@@ -78,7 +78,7 @@ meco-derive: $(MECO_AFTER) meco-source
 	sed -n '/^# Nets whose pin list changes: /,/^[^#]/s/^#   \(\S\+\)$$/\1/p' $(MECO_EDITS) > $(MECO_NETS)
 	test "$$(wc -l < $(MECO_NETS))" -eq "$$(sed -n 's/^# Nets whose pin list changes: \([0-9]*\)$$/\1/p' $(MECO_EDITS))"
 	@echo "meco-derive: $$(wc -l < $(MECO_NETS)) nets whose pin list changes"
-	$(FLOW_PYTHON) $(FLOW_ROOT)/scripts/meco_bound.py --nets $(MECO_NETS) --config $(FLOW_ROOT)/$(MECO_CONFIG)
+	$(if $(filter 0,$(MECO_BOUND_CHECK)),,$(FLOW_PYTHON) $(FLOW_ROOT)/scripts/meco_bound.py --nets $(MECO_NETS) --config $(FLOW_ROOT)/$(MECO_CONFIG))
 
 # After a change of the patch or of the base, the sign-off's bound is written from the new derivation and committed.
 meco-bound:
@@ -137,7 +137,8 @@ MECO_ROUTE_ARGS = MECO_EDITED_DB=$(MECO_BUILD)/meco_edited.odb MECO_NETS=$(MECO_
 # short through every pass. A route that ends with violations therefore names the spares on the violating changed
 # nets (scripts/meco_avoid.py), and the derivation, edits, proof and route are made again without them, up to
 # MECO_ROUTE_TRIES times in all. The list starts empty on each run, so the result follows from the start database and
-# the scripts alone.
+# the scripts alone. A try's derivation may change other nets than the first's, so the sign-off's bound is checked
+# against the derivation of the clean try.
 MECO_ROUTE_TRIES = 3
 
 meco-route: $(MECO_AFTER)
@@ -145,13 +146,19 @@ meco-route: $(MECO_AFTER)
 	: > $(MECO_AVOID)
 	for try in $$(seq 1 $(MECO_ROUTE_TRIES)); do \
 	  rm -f $(MECO_BUILD)/reports/meco_route_drc.rpt; \
-	  if $(MAKE) --no-print-directory meco-route-once MECO_AFTER=; then echo "meco-route: clean on try $$try"; exit 0; fi; \
+	  if $(MAKE) --no-print-directory meco-route-once MECO_AFTER=; then \
+	    echo "meco-route: clean on try $$try"; \
+	    $(FLOW_PYTHON) $(FLOW_ROOT)/scripts/meco_bound.py --nets $(MECO_NETS) --config $(FLOW_ROOT)/$(MECO_CONFIG); \
+	    exit $$?; \
+	  fi; \
 	  echo "meco-route: try $$try of $(MECO_ROUTE_TRIES) did not end clean"; \
 	  if [ $$try -eq $(MECO_ROUTE_TRIES) ]; then exit 1; fi; \
 	  $(MECO_OPENROAD_PYTHON) $(FLOW_ROOT)/scripts/meco_avoid.py --db $(MECO_BUILD)/meco_edited.odb \
 	    --drc $(MECO_BUILD)/reports/meco_route_drc.rpt --nets $(MECO_NETS) --avoid $(MECO_AVOID) || exit 1; \
 	done
 
+# Within a try the derivation leaves the bound alone; it is checked once a try ends clean.
+meco-route-once: MECO_BOUND_CHECK = 0
 meco-route-once: meco-prove
 	rm -f $(MECO_BUILD)/5_route.odb $(MECO_BUILD)/reports/meco_route.rpt
 	$(MECO_ORFS_BASE) NUM_CORES=$(MECO_ROUTE_THREADS) run RUN_SCRIPT=$(FLOW_DIR)/scripts/meco_route.tcl \
@@ -164,9 +171,9 @@ meco-route-once: meco-prove
 # The stock steps extract and stream with the update's layer RC and rules, as for the kit-update ECO, and the step
 # stops if the GDS merge joins a path.
 # The whole chain from the derivation to the GDS is one stamped stage: it runs again only when the start database,
-# the patch, the sign-off's bound, the base RTL or a script of the chain changes, so the sign-off line and the
-# hand-off after the own checks find it made.
-MECO_FINISH_INPUTS = --files $(MECO_INPUT_DB) $(FLOW_ROOT)/$(MECO_PATCH) $(FLOW_ROOT)/$(MECO_CONFIG) $(FLOW_DIR)/meco.mk \
+# the patch, the base RTL or a script of the chain changes (the sign-off's bound is the chain's result, not its
+# input), so the sign-off line and the hand-off after the own checks find it made.
+MECO_FINISH_INPUTS = --files $(MECO_INPUT_DB) $(FLOW_ROOT)/$(MECO_PATCH) $(FLOW_DIR)/meco.mk \
   $(addprefix $(FLOW_ROOT)/scripts/,meco_source.py meco_derive.py meco_logic.py meco_bound.py meco_prove.py meco_avoid.py) \
   $(addprefix $(FLOW_DIR)/scripts/,meco_apply.tcl meco_route.tcl meco_splice.py) $(wildcard $(FLOW_ROOT)/rtl/*.sv) \
   --sections FINISHING

@@ -17,6 +17,19 @@ SPARE_NAME = re.compile(r"spare_(\d+)_(\d+)_([a-z0-9]+?)(?:_(\d+))?$")
 SCARCITY = 0.1
 PRODUCT_NETS = 5
 REFINE_ROUNDS = 40
+# Fan-out of an existing net to spare inputs: a net whose new loads and driver span more than this box half-perimeter
+# (um), or that gains more than this many loads, reaches them through a tree of spare buffers (Patch.buffer_fanout).
+FANOUT_SPAN_UM = 40.0
+FANOUT_LOADS = 6
+# A repeater goes this far toward the loads it feeds, short of FANOUT_SPAN_UM, since the spares sit on a 20 um grid.
+FANOUT_STEP_UM = 30.0
+FANOUT_BUFFER = "BUFx2_ASAP7_75t_L"
+# Where no spare buffer is near, two inverting spares of one group make one: an inverter, or a NAND2 with one input
+# tied high, or a NOR2 with one input tied low (input A carries the signal).
+FANOUT_INVERTERS = {"INVx1_ASAP7_75t_L": {}, "NAND2x1_ASAP7_75t_L": {"B": "const:1"},
+                    "NOR2x1_ASAP7_75t_L": {"B": "const:0"}}
+# A pair costs this much more than a buffer at the same distance (um), so that buffers go first.
+FANOUT_PAIR_COST_UM = 4.0
 
 
 def main():
@@ -146,6 +159,7 @@ def main():
     # SPARES AND EDITS
     edits = Edits(block)
     patch.place(unit, targets, spares, block, pool.excluded)
+    patch.buffer_fanout(spares, report, targets, block)
     patch.write_edits(edits, targets, spares)
     check_edits(unit, patched, points, edits, cells, args.work, log, report)
     edits.write(args.edits, report, patch, choice, spares)
@@ -507,6 +521,9 @@ class Mapped:
                 elif source in self.gates:
                     neighbours[name].append(source)
                     neighbours[source].append(name)
+        # A cell that drives a point's loads is drawn to those loads alone, so that its output, an x1 gate's, stays
+        # short; the signals it reads come to it through buffers where they spread (buffer_fanout). In run spare-6's
+        # trial a gate placed between its inputs and its register drove 24.8 fF against its limit of 23.04 fF.
         for point, source in self.outputs.items():
             if source in self.gates:
                 anchors[source].extend(location_of_instance(instance) for instance, _ in targets[point].loads
@@ -524,6 +541,7 @@ class Mapped:
         for name in sorted(self.gates, key=lambda item: (-len(anchors[item]), int(item[1:]))):
             self.spare[name] = spares.nearest(self.gates[name]["master"], position[name])
         self.position = position
+        self.location_of_net = location_of_net
 
         # A signal that buffers copy (the reset tree, repair buffers) is taken from the copy nearest each spare, so
         # that no one copy gathers the patch's loads from far away.
@@ -540,12 +558,168 @@ class Mapped:
 
                 gate["inputs"][pin] = "net:" + min(copies.get(source[4:], [source[4:]]), key=distance)
 
+    def buffer_fanout(self, spares, report, targets, block):
+        """Feeds the spare inputs of each existing net through a tree of spare buffers where they spread.
+
+        The loads that the patch adds to an existing net sit by their own registers, up to 100 um apart, and the net's
+        driver was sized for its old loads: in run spare-6's trial such nets read up to 627 ps of slew at the spare
+        inputs and one flip-flop output 48.9 fF. A net whose new loads and driver span more than FANOUT_SPAN_UM, or
+        that gains more than FANOUT_LOADS loads, gets a buffer at the free spare buffer nearest its driver; a buffer
+        whose loads still spread splits them in two halves along the box's longer side, each fed by a buffer nearest
+        the half's centre, until every buffer's loads fit. Buffers keep the function, and the proofs that follow see
+        them.
+        """
+        serial = max(int(name[1:]) for name in self.gates) + 1
+        inputs = {}
+        for name, gate in sorted(self.gates.items(), key=lambda item: int(item[0][1:])):
+            for pin, source in sorted(gate["inputs"].items()):
+                if source.startswith("net:"):
+                    inputs.setdefault(source[4:], []).append((name, pin))
+
+        def location(name):
+            return spares.cells[self.spare[name]]["location"]
+
+        def span(points):
+            xs = [x for x, _ in points]
+            ys = [y for _, y in points]
+            return max(xs) - min(xs) + max(ys) - min(ys)
+
+        def fits(origin, loads):
+            return len(loads) <= FANOUT_LOADS and span([origin] + [location(name) for name, _ in loads]) <= FANOUT_SPAN_UM
+
+        added = []
+
+        def free(master):
+            return [(name, cell) for name, cell in sorted(spares.cells.items())
+                    if cell["master"] == master and name not in spares.used]
+
+        def add_gate(master, inputs, spare, at):
+            nonlocal serial
+            name = "g%d" % serial
+            serial += 1
+            self.gates[name] = {"master": master, "inputs": inputs, "output": ("Y", None)}
+            self.spare[name] = spare
+            spares.used.add(spare)
+            self.position[name] = at
+            added.append(name)
+            return name
+
+        def add_buffer(source, at):
+            """The nearest free spare buffer, or pair of inverting spares in one group, fed from source."""
+            best = None
+            for name, cell in free(FANOUT_BUFFER):
+                distance = abs(cell["location"][0] - at[0]) + abs(cell["location"][1] - at[1])
+                if best is None or distance < best[0]:
+                    best = (distance, [name])
+            groups = {}
+            for master in FANOUT_INVERTERS:
+                for name, cell in free(master):
+                    groups.setdefault(cell["group"], []).append(name)
+            for group, names in sorted(groups.items()):
+                if len(names) < 2:
+                    continue
+                pair = names[:2]
+                x = sum(spares.cells[name]["location"][0] for name in pair) / 2
+                y = sum(spares.cells[name]["location"][1] for name in pair) / 2
+                distance = abs(x - at[0]) + abs(y - at[1]) + FANOUT_PAIR_COST_UM
+                if best is None or distance < best[0]:
+                    best = (distance, pair)
+            if best is None:
+                sys.exit("meco_derive.py: no free spare buffer or pair of inverting spares is left")
+            chosen = best[1]
+            if len(chosen) == 1:
+                return add_gate(FANOUT_BUFFER, {"A": source}, chosen[0], at)
+            first_master = spares.cells[chosen[0]]["master"]
+            second_master = spares.cells[chosen[1]]["master"]
+            first = add_gate(first_master, dict({"A": source}, **FANOUT_INVERTERS[first_master]), chosen[0], at)
+            return add_gate(second_master, dict({"A": first}, **FANOUT_INVERTERS[second_master]), chosen[1], at)
+
+        def toward(origin, centre):
+            """A point from origin toward centre, at most FANOUT_STEP_UM away (Manhattan)."""
+            distance = abs(centre[0] - origin[0]) + abs(centre[1] - origin[1])
+            share = min(1.0, FANOUT_STEP_UM / distance) if distance > 0 else 1.0
+            return (origin[0] + share * (centre[0] - origin[0]), origin[1] + share * (centre[1] - origin[1]))
+
+        def centre_of(loads):
+            points = [location(name) for name, _ in loads]
+            return (sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points))
+
+        def feed(buffer, loads, depth):
+            if depth > 12:
+                sys.exit("meco_derive.py: the fan-out tree is over 12 buffers deep")
+            if fits(location(buffer), loads):
+                for name, pin in loads:
+                    self.gates[name]["inputs"][pin] = buffer
+                return
+            points = [location(name) for name, _ in loads]
+            if len(loads) <= FANOUT_LOADS and span(points) <= FANOUT_SPAN_UM / 2:
+                # One cluster out of reach: a repeater a span's length toward it.
+                feed(add_buffer(buffer, toward(location(buffer), centre_of(loads))), loads, depth + 1)
+                return
+            xs = [x for x, _ in points]
+            ys = [y for _, y in points]
+            axis = 0 if max(xs) - min(xs) >= max(ys) - min(ys) else 1
+            ordered = sorted(loads, key=lambda load: (location(load[0])[axis], load))
+            for half in (ordered[:len(ordered) // 2], ordered[len(ordered) // 2:]):
+                feed(add_buffer(buffer, toward(location(buffer), centre_of(half))), half, depth + 1)
+
+        for net, loads in sorted(inputs.items()):
+            origin = self.location_of_net(net)
+            if fits(origin, loads):
+                continue
+            before = span([origin] + [location(name) for name, _ in loads])
+            first = len(added)
+            feed(add_buffer("net:" + net, origin), loads, 1)
+            report.say(f"fan-out of {net}: {len(loads)} spare inputs over {before:.1f} um, "
+                       f"fed through {len(added) - first} spare cells")
+        # A cell that drives a point's loads from far away reaches them through repeaters a step apart.
+        to_micron = 1.0 / block.getDbUnitsPerMicron()
+        for point, source in sorted(self.outputs.items()):
+            if source not in self.gates:
+                continue
+            points = []
+            for instance, _ in targets[point].loads:
+                if instance == "port":
+                    continue
+                box = block.findInst(instance).getBBox()
+                points.append(((box.xMin() + box.xMax()) / 2 * to_micron, (box.yMin() + box.yMax()) / 2 * to_micron))
+            if not points:
+                continue
+            centre = (sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points))
+            current = source
+            first = len(added)
+            before = span([location(source)] + points)
+            while span([location(current)] + points) > FANOUT_SPAN_UM:
+                if len(added) - first >= 12:
+                    sys.exit(f"meco_derive.py: the repeaters to {point}'s loads are over 12 cells")
+                current = add_buffer(current, toward(location(current), centre))
+            if current != source:
+                self.outputs[point] = current
+                report.say(f"output of {point}: loads over {before:.1f} um from its cell, reached through "
+                           f"{len(added) - first} spare cells")
+        report.say(f"fan-out cells: {len(added)}")
+
     def write_edits(self, edits, targets, spares):
         net_of_gate = {}
         for name in self.gates:
             current = edits.net_of(self.spare[name], self.gates[name]["output"][0])
             net_of_gate[name] = current or "meco_%s" % self.spare[name]
+        # A cell's inputs are joined after the cells that drive them, so that each new net exists first.
+        order = []
+        placed = set()
+
+        def visit(name):
+            if name in placed:
+                return
+            placed.add(name)
+            for source in sorted(self.gates[name]["inputs"].values()):
+                if source in self.gates:
+                    visit(source)
+            order.append(name)
+
         for name in sorted(self.gates, key=lambda item: int(item[1:])):
+            visit(name)
+        for name in order:
             gate = self.gates[name]
             spare = self.spare[name]
             cell = spares.cells[spare]

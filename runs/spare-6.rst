@@ -1,0 +1,85 @@
+spare-6: the spare-cell base with long nets buffered at global route, its kit-update ECO and the metal-only ECO
+================================================================================================================
+
+The flow of 4cba4c4 (base, kit-update ECO and metal-only ECO) on the dev build at the pinned 8 flow threads, from
+global route on run spare-4's placement and clock tree (the stages before it are unchanged). The sign-offs ran in
+the dev worktree, which does not sit beside the lock, so the lock item reads N/A; the lock files are main's,
+unchanged. This is not a release run.
+
+Against spare-5, the global-route repair also buffers every net longer than 100 um (``GLOBAL_ROUTE_MAX_WIRE_UM``),
+and the metal-only route is tried again without a spare cell that a route could not reach.
+
+Why long nets: slew probe on spare-5
+------------------------------------
+
+Run spare-5's routed base failed the sign-off's slew limit on two long nets that the global-route repair had
+buffered and judged well under its target (30% under the limit). A probe (slew-probe-1; scratch OpenROAD sessions,
+not part of the flow) read spare-5's global-route database twice, once with placement parasitics and once after a
+fresh global route with global-route parasitics, and its routed database with the SPEF of its hold ECO, each with
+the slow and fast Liberty, and listed every pin over 150 ps:
+
+.. code-block:: text
+
+   pin (ps)                                             placement SS   global route SS   routed SS   routed FF
+   u_axi_read_port/beat[231] D   (141 um, BUFx3)              172.3         under 150         328.6       289.4
+   ..g_entry[5].u_entry_gate/u_icg_se_1 A (BUFx24 net)        301.9             190.7         314.6       329.9
+   ..g_entry[4].u_entry_gate/u_icg_se_2 A                    not read           178.9         303.4       317.4
+
+Of the 14 pins that routed over 300 ps at SS, 12 are test-enable buffers of the return FIFO's entry gates, one is
+``beat[231]`` and one a scan input in the return FIFO (``g_entry[4].stored[36]`` SI, 194.9 ps estimated, 302.4 ps
+routed); the global-route estimate read all of them under 200 ps. On other pins the estimate and the routed
+slew were close (``input211`` A 216.6 against 292.4 is the next widest gap). ``beat[231]``'s net is on M2 both in
+its guide and routed (134 um of M2); its routed resistance is 4.3 kohm and capacitance 29.3 fF, so the gap is in
+how the estimate carries slew along a long resistive wire, not in the layer. A tighter slew margin would buffer
+every net to reach these few, so the repair now cuts long nets by length instead. Routed spare-5 had 558 nets over
+100 um.
+
+Global route and route
+----------------------
+
+.. code-block:: text
+
+   Clock detours on global route, round 1: 5 of 1335 leaf nets; round 2: 0
+   Branch balance on global route: 314 delay cells added and 224 taken off, 2159 in the tree
+   Register output nets: 387 over 180 ps with placement parasitics, each given a BUFx4f_ASAP7_75t_L at its driver
+   Input hold guard: 7 minimum input delays 15 ps earlier for the repair
+   repair_design -slew_margin 30 -max_wire_length 100: 226 slew violations, 9 capacitance violations,
+     511 long wires; 996 buffers in 583 nets (spare-5: 497 in 215)
+   hold repair: 1066 endpoints, 7 hold buffers
+   Input hold guard: the SDC is read again; worst hold slack 10.01 ps
+   worst slack max -1.13, min 9.52
+   global route 37 min 42 s; detailed route 26 min 30 s, 0 violations, 624,948 um of wire
+
+Hold ECO on the routed database (flow timing, one corner a session): 3 setup swaps (slow corner 10.6 to 14.9 ps);
+fast corner -5.1 ps before, 64 endpoints under 7 ps in the first pass, 2 in the second and none in the third, 74
+swaps, +7.1 ps after; typical +15.0 ps and slow +22.5 ps needed none; 77 cells swapped in all.
+
+Clock balance trials (stopped at global route)
+----------------------------------------------
+
+Port skew and clock skew of the spare-cell base are worse than 1.1's (run spare-5: 32.6 ps and 59.7 ps against 17.0
+ps and 52.1 ps). The global-route branch balance leaves clk_core's branch means at 285.5 to 328.0 ps for a target of
+325.7 ps and clk_noc's at 181.4 to 222.9 ps for 210.3 ps (this run, as spare-5). Four changes of the balance were
+tried on this run's clock tree, each in a build folder of its own at 4 flow threads, and judged on the balance's own
+figures at global route. None was kept; the flow of this run has the balance of spare-5.
+
+.. code-block:: text
+
+   trial    change                                                      clk_core means    clk_noc means   delay cells
+   skew-1   an early branch gains the nearest number of steps,          285.5 to 338.7    184.9 to 224.5   898 added,
+            from half a step early                                                                         247 off
+   skew-2   a branch trimmed in an earlier round gains again once       291.9 to 328.0    181.4 to 222.9   315 added
+            it is 1.5 steps early
+   skew-3   a trimmed branch gains again from one step early            300.0 to 329.6    181.2 to 222.9   356 added
+   skew-4   skew-3, then flavour swaps of the delay cells (SLVT,        292.7 to 330.4    181.2 to 215.6   1,945 swaps
+            LVT, RVT: about -4 and +7.5 ps a swap) toward the target
+
+The first round's target of clk_core is 305.7 ps and rises to 325.7 ps in the second, so the branches trimmed in
+the first round are left early; skew-3 mends that (clk_core's spread 29.6 ps against 42.5 ps), but its global route
+stopped on the SRAM clock bounds: with the early branches raised, five SRAM clock pins came out of the window between
+the clock's earliest register and the mean of their input registers (``u_lane_1/u_line_buffer/u_sram_p0`` at 286.9
+ps, 12.6 ps before the earliest register; four others 0.0 to 0.4 ps after their registers' mean). The window
+narrows as the tree tightens, and the SRAM feed tuning does not reach it. skew-4's swaps moved most delay cells to
+RVT (1,682 of 2,201) and did not narrow clk_core further. clk_noc's earliest branch (181.2 ps) has no delay cell and
+stays where it is in every trial, and the ``beat`` registers' clone branches, which set clk_noc's port skew, are not
+singled out by any of them. Port skew and clock skew stay open.
