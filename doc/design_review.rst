@@ -281,9 +281,9 @@ and a metal-only ECO) against the requirements, the interface specification, the
        metal-only ECO, all at the fast corner.
      - sign-off slack items of the three databases. Run spare-3 read +0.2 ps frozen and +1.6 ps on the kit-update
        ECO (AXI read-data inputs to late-clocked ``beat`` registers). With input paths repaired to 15 ps more hold
-       at global route and the hold ECO at 7 ps in passes, run spare-4's frozen base signed off at +7.0 ps and its
-       kit-update ECO read +7.3 ps by the flow's timing (not signed off: a slew miss). Met on the frozen base only;
-       open until a release run
+       at global route and the hold ECO at 7 ps in passes, run spare-6's frozen base signed off at +7.05 ps and its
+       kit-update ECO at +7.19 ps (both SIGNOFF PASS, dev build); the metal-only trial on spare-5's kit-update
+       database read +6.5 ps. Met on both base databases in a dev run; open until a release run
    * - 32
      - Earlier incremental routes extracted parasitics in the same session before routing, which drops the router's
        patch rectangles (probe rcx-1), and after ``global_route -end_incremental`` every net had a guide, so the
@@ -291,11 +291,16 @@ and a metal-only ECO) against the requirements, the interface specification, the
      - serious
      - Fixed in the flow. The edits are made in a session without extraction, only the changed nets are routed, in a
        session of their own, and the database is written before anything is extracted.
-     - metal-only ECO's frozen item (``nets_rerouted``, ``base_layers``) and routing item
+     - metal-only ECO's frozen item (``nets_rerouted``, ``base_layers``) and routing item. In the trial on run
+       spare-5's kit-update database (runs/spare-6.rst) the frozen item passed (ports, pins, pin order, outline,
+       base layers, clock tree: 0 changes) and the goals passed with nets_rerouted 139 of 139 and no cell added,
+       removed, moved or resized
    * - 33
      - A ``nets_rerouted`` bound that counts only the nets a spare is joined to misses the tie nets and the nets that
        lose a pin, so a correct ECO fails its goal.
      - moderate
      - Fixed in the plan. The derivation counts every net whose pin list changes, tie nets included, and that count
-       is the goal's bound.
-     - metal-only ECO's ``nets_rerouted`` goal
+       is the goal's bound. A route retried without unreachable spares may change other nets, so the bound is
+       checked against the derivation of the try that routed clean.
+     - metal-only ECO's ``nets_rerouted`` goal: 139 of 139 in the trial on run spare-5's kit-update database, where
+       the sign-off counted exactly the derivation's nets

@@ -813,7 +813,16 @@ first and scarce kinds second. An inverter of a net whose complement exists is r
 
 Each cell is then given the nearest free spare of its master to a position averaged from the pins that it connects,
 in a fixed order. A spare is free while its output drives nothing and its inputs are on a tie cell. A signal that
-buffers copy (the reset tree, repair buffers) is taken from the copy nearest each spare. The edits are
+buffers copy (the reset tree, repair buffers) is taken from the copy nearest each spare. The spares are x1 gates and
+BUFx2 buffers, and the decoder's registers lie up to 150 um apart, so the derivation then keeps each new connection
+short (``FANOUT_SPAN_UM`` = 40 um, ``FANOUT_LOADS`` = 6): an existing net whose new spare loads and driver span more,
+or that gains more than six, feeds them through a spare buffer next to its driver and a tree below it that halves
+the loads along the longer side of their box, each buffer at most 30 um (``FANOUT_STEP_UM``) toward the loads it
+feeds; a cell whose point loads lie further than the span from it reaches them through repeaters 30 um apart. Where
+no spare buffer is near, two inverting spares of one group (an inverter, a NAND2 with an input tied high, a NOR2 with
+an input tied low) make one. Without these, run spare-5's trial failed the slew limit at 627 ps on spare inputs fed
+from one flip-flop output and at 0.41 ns on registers driven by spare gates, and one spare output drove 24.8 fF
+against 23.04 fF (runs/spare-6.rst). The edits are
 applied to the database model and proved against the patched RTL at every point before the script is written. The
 script has a comment for each spare (its pins and the points that it serves) and each moved load, and a summary of
 the spares by master and of every net whose pin list changes: connected or disconnected, tie nets and new nets

@@ -128,11 +128,12 @@ export CLOCK_DETOUR_RATIO = 1.8
 export CLOCK_DETOUR_SLACK = 10
 export CLOCK_DETOUR_ROUNDS = 2
 export GLOBAL_ROUTE_SLEW_MARGIN = 30
-# The repair at global route also buffers every net longer than this. In run spare-5 the slew that the global route's
-# estimate gave was 0.55 to 0.65 of the routed slew on the long nets that broke the limit (beat[231] D: 137 um on M2
-# from a BUFx3, under 150 ps estimated and 329 ps routed; the return FIFO's scan-enable nets from BUFx24 repeaters,
-# 159 and 194 um, 190 ps estimated and 315 to 330 ps routed), while the estimate followed the routed slew elsewhere.
-# Run spare-5 routed 558 nets over 100 um.
+# The repair at global route also buffers every net longer than this. In run spare-5 the global route's estimate read
+# under two thirds of the routed slew on the long nets that broke the limit (beat[231] D: 137 um on M2 from a BUFx3,
+# under 150 ps estimated and 329 ps routed; the return FIFO's scan-enable nets from BUFx24 repeaters, 159 and 194 um,
+# 190 ps estimated and 315 to 330 ps routed), while it followed the routed slew elsewhere (slew-probe-1). Run spare-5
+# routed 558 nets over 100 um; in run spare-6 the repair found 511 long wires, inserted 996 buffers for slew and
+# length together (497 in spare-5), and the routed base signed off.
 export GLOBAL_ROUTE_MAX_WIRE_UM = 100
 # The scan_in port buffers become delay cells at global route (grt_post.tcl).
 export SCAN_IN_BUFFER_CELL = HB4xp67_ASAP7_75t_R

@@ -75,3 +75,12 @@ spare-5-meco,2026-12-23,6d6eb18+patch,42e258e,metal-only route on spare-5's kit-
 ci-21,2026-12-23,6d6eb18,27ae624,CI from a clean clone of the spare-4 flow (passed; 690 s),-,-,-,-,-,,,,,,,ci-21.rst
 ci-22,2026-12-23,6d6eb18,f6598c0,CI from a clean clone of the spare-5 flow (passed; 696 s),-,-,-,-,-,,,,,,,ci-21.rst
 ci-23,2026-12-24,6d6eb18,18d17b3,CI from a clean clone with the run records of spare-4 and spare-5 (passed; 619 s),-,-,-,-,-,,,,,,,ci-21.rst
+slew-probe-1,2026-12-24,6d6eb18,f6598c0,slew of spare-5's pins over 150 ps with placement and global-route estimates against routed: the long nets that failed routed at 300 to 330 ps read under 195 ps at global route,,,,,,,,,,,,spare-6.rst
+spare-6,2026-12-24,6d6eb18,4cba4c4,spare-cell base with nets over 100 um buffered at global route: routed (0 violations); SIGNOFF PASS (27 items; dev build),+14.9,0.0,,,+7.05 (fast),0,0,12748,57.00,88371,21.79,spare-6.rst
+spare-6-eco,2026-12-24,6d6eb18,4cba4c4,kit-update ECO on spare-6 by 25 flavour swaps: SIGNOFF PASS (28 items; dev build),+12.4,0.0,,,+7.19 (fast),,0,12748,,88371,21.81,spare-6.rst
+spare-6-meco-trial,2026-12-24,6d6eb18+patch,4cba4c4,metal-only ECO on spare-5's kit-update database: route clean on the second try; sign-off FAILS electrical only (the change's fan-out: 627 ps at SS; 24.8 fF); goals and frozen pass,+12.2,,,,+6.5 (fast),,0,12683,,,,spare-6.rst
+skew-1,2026-12-24,6d6eb18,(not kept),branch balance trial stopped at global route: early branches gain the nearest number of steps (clk_core means 285.5 to 338.7 ps),,,,,,,,,,,,spare-6.rst
+skew-2,2026-12-24,6d6eb18,(not kept),branch balance trial stopped at global route: trimmed branches gain again from 1.5 steps early (clk_core 291.9 to 328.0 ps),,,,,,,,,,,,spare-6.rst
+skew-3,2026-12-24,6d6eb18,(not kept),branch balance trial: trimmed branches gain again from one step early (clk_core 300.0 to 329.6 ps); global route stopped on five SRAM clock pins outside their bounds,,,,,,,,,,,,spare-6.rst
+skew-4,2026-12-24,6d6eb18,(not kept),branch balance trial stopped at global route: skew-3 with flavour swaps of the delay cells (clk_core 292.7 to 330.4 ps; clk_noc 181.2 to 215.6 ps),,,,,,,,,,,,spare-6.rst
+ci-24,2026-12-24,6d6eb18,6731d72,CI from a clean clone of the spare-6 flow and the metal-only fan-out trees (passed; 798 s),-,-,-,-,-,,,,,,,ci-24.rst

@@ -83,3 +83,76 @@ narrows as the tree tightens, and the SRAM feed tuning does not reach it. skew-4
 RVT (1,682 of 2,201) and did not narrow clk_core further. clk_noc's earliest branch (181.2 ps) has no delay cell and
 stays where it is in every trial, and the ``beat`` registers' clone branches, which set clk_noc's port skew, are not
 singled out by any of them. Port skew and clock skew stay open.
+
+Frozen base: sign-off
+---------------------
+
+``SIGNOFF PASS compositor: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record``
+(``make signoff-run`` at 5 jobs, 62 minutes beside the other runs below).
+
+.. code-block:: text
+
+   setup  +14.9 ps (SS)            hold  +7.05 ps (FF)
+   port skew 23.2 ps (clk_noc SS; u_axi_read_port/beat[138] at 206.7 ps, mean 183.5 ps); clk_core 15.4 ps
+   clock skew 59.6 ps              clock-pin slew at TT 46.3 ps
+   worst slew 0.291 ns at SS (wire8060 A), 0.2362 ns at TT, 0.2385 ns at FF
+   placed cells 88,371, cell area 12,748 um2, utilisation 57.0%, wire 624,948 um, power at TT 114.10 mW
+   IR drop 1.75%
+
+Own checks on the frozen database (``make -k signoff-own-checks``), all pass:
+
+.. code-block:: text
+
+   CLOCK-TREE PASS: insertion delay 334.3 ps, skew 64.4 ps over 10525 flip-flops and 12 SRAM clock pins
+   SCAN-SHIFT PASS: 16 chains, lengths 809 to 815, 1631 shift cycles per chain in 3 runs
+   FOUR-STATE PASS; CHECK-FLOORPLAN PASS; VT-SHARE PASS: SLVT is 21.79% of 88371 logic cells
+   SPARE-CELLS PASS: 129 groups whole, 2322 spare cells with their masters, none in use
+   readiness: 231 of 237 windows of 40 x 40 um hold at least 30 gates and 4 flops (fewest 30 gates and 2 flops at
+     (2, 92) um); reach: every logic cell has a spare group centre within 13.1 um
+
+Every self-test of these checks failed on its planted fault.
+
+Kit-update ECO
+--------------
+
+.. code-block:: text
+
+   barred instances: 0
+   clock gates to swap faster: 4
+   pins over 310 ps at the fast corner: 0; at the slow corner: 0
+   setup swaps: 20, slow corner 12.4 ps after; fast corner hold 7.2 ps after one more swap
+   25 cells swapped in all; no cell added, moved or removed
+
+``make signoff-eco-run`` (4 jobs, 82 minutes beside the other runs): ``SIGNOFF PASS compositor_eco: 28 passed; not
+applicable: lock, antenna, rebuilt, levels, faults, record``. Setup +12.4 ps at SS, hold +7.19 ps at FF, port skew
+22.8 ps, clock skew 55.8 ps, clock-pin slew at TT 49.6 ps, power 114.62 mW, IR drop 1.76%; goals nets_rerouted,
+cells_moved and cells_removed 0, die area unchanged. ``make -k kit-eco-checks``: BARRED-CELLS PASS (0 of 560,097
+instances), CLOCK-TREE PASS (335.3 ps, 59.6 ps), VT-SHARE PASS (21.81%), SPARE-CELLS PASS.
+
+Metal-only ECO: trial on spare-5's kit-update database
+------------------------------------------------------
+
+With the route's retry (flow 4cba4c4) on spare-5's kit-update database: the first try left the M2 short at
+``spare_02_01_nor2_1``'s output; ``scripts/meco_avoid.py`` listed that spare, and the second try's derivation took
+``spare_02_01_nor2_0`` instead, again 139 nets (the committed bound), and routed clean (901 s, 0 violations, no
+antenna violation; 136 of the 139 changed nets had wires to route, and the splice copied all 136). ``meco_avoid.py`` was also run once on a
+report whose violation named no changed net, and stopped with that message. The finishing steps took two minutes.
+
+Its sign-off (``signoff run signoff/compositor_meco.toml``, 4 jobs, 77 minutes): ``SIGNOFF FAIL compositor_meco (not
+signed off): 27 passed; failed: electrical``. Every other item passed, among them frozen (ports, pins, pin order,
+outline, base layers and clock tree unchanged), goals (cells_added, cells_removed, cells_moved, cells_resized 0;
+nets_rerouted 139, at most 139), equiv against the patched copy's synthesis, bench, gatesim (24 of 24), mutants,
+coverage, drc and lvs; setup +12.2 ps, hold +6.5 ps. Electrical failed at every corner on the change itself, not on
+the base's nets:
+
+.. code-block:: text
+
+   slew/func/SS 57 pins over; worst spare_04_04_aoi21_0/A1 0.6272 ns (at most 0.32)
+   capacitance/func/SS 1 pin over: spare_02_01_aoi21_0/Y 24.81 fF (at most 23.04)
+   capacitance/func/FF 2 pins over: u_packet_decoder/payload[27] QN 48.85 fF (at most 46.08), spare_02_01_aoi21_0/Y
+
+Two families: the clamp's select signals (``payload[27]`` and ``payload[11]`` QN, the coordinates' bit 11, and
+their complements) fanned out from an x1 flip-flop or gate to 10 to 18 spare inputs up to 150 um apart (0.53 to
+0.63 ns), and x1 spare gates placed between their inputs and their register drove that register from far away (the
+``gaze_x`` and ``gaze_y`` D pins up to 0.41 ns). spare-5's own long nets (``beat[231]`` D, the test-enable
+buffers) are in the list too, at 0.32 to 0.35 ns; this run's base mends those.

@@ -348,8 +348,8 @@ detailed_placement
 global_route -end_incremental
 estimate_parasitics -placement
 estimate_parasitics -global_routing
-# Long nets are also cut at GLOBAL_ROUTE_MAX_WIRE_UM: the estimate from the global route read 150 to 190 ps on nets of
-# 137 to 194 um that routed at 311 to 330 ps in run spare-5, so no slew margin here covers them.
+# Long nets are also cut at GLOBAL_ROUTE_MAX_WIRE_UM: the estimate from the global route read under 195 ps on nets of
+# 137 to 194 um that routed at 300 to 330 ps in run spare-5, so no slew margin here covers them.
 set repair_args [list -verbose -slew_margin $::env(SLEW_MARGIN) -max_wire_length $::env(GLOBAL_ROUTE_MAX_WIRE_UM)]
 if {[env_var_exists_and_non_empty CAP_MARGIN]} {
   lappend repair_args -cap_margin $::env(CAP_MARGIN)
