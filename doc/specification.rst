@@ -628,26 +628,26 @@ setup for the kit update's heavier wires. The routed design leaves 15.2 ps at th
 update ECO below). The 5 ps of hold also covers the 4 to 6 ps by which hold inside a block has read worse in flat chip
 timing.
 
-Hold and slew are repaired at global route, hold with 10 ps of margin and slew to 30% below the 0.32 ns limit,
-because the routed wires come out slower than their estimate there. The same repair cuts every net longer than
-100 um with buffers (``GLOBAL_ROUTE_MAX_WIRE_UM``): on long resistive nets the global-route estimate read under two
-thirds of the routed slew, so that run spare-5 failed the limit on a 141 um net from a BUFx3 (328.6 ps routed, under
-150 ps estimated) and on the return FIFO's test-enable nets from BUFx24 repeaters (up to 329.9 ps at FF, 191.9 ps
-estimated), and no margin on slew alone reaches those few without buffering every net. Paths from input ports are
-repaired as if each input's minimum delay were 15 ps earlier (``INPUT_HOLD_GUARD_PS``): the repair reads a copy of the SDC with those
+Hold and slew are repaired at global route, hold with 10 ps of margin and slew to 30% below the 0.32 ns limit, because
+the routed wires come out slower than their estimate there. The same repair cuts every net longer than 100 um with
+buffers (``GLOBAL_ROUTE_MAX_WIRE_UM``): on long resistive nets the global-route estimate read under two thirds of the
+routed slew, so that run spare-5 failed the limit on a 141 um net from a BUFx3 (328.6 ps routed, under 150 ps
+estimated) and on the return FIFO's test-enable nets from BUFx24 repeaters (up to 329.9 ps at FF, 191.9 ps estimated),
+and no margin on slew alone reaches those few without buffering every net. Paths from input ports are repaired as if
+each input's minimum delay were 15 ps earlier (``INPUT_HOLD_GUARD_PS``): the repair reads a copy of the SDC with those
 delays and the SDC itself afterwards, since run spare-3's AXI read-data inputs, one or two cells to registers clocked
 24 to 36 ps after the port delays' reference, lost about 12 ps of hold from global route to the routed database.
 Before the repair, each register output net whose loads read over 180 ps of slew with placement parasitics gets a
 BUFx4f at its driver (``REGISTER_NET_SLEW_PS``), because the kit-update ECO can make a driver faster only by flavour
-and the update bars SLVT flip-flops: in runs spare-3 and spare-4 a 92 um net from a flip-flop read 193 ps there,
-303.7 ps routed at the slow corner and 330.1 ps under the update. The last few picoseconds of hold are mended on the
-routed database by the hold ECO, which first swaps cells on each path under 15 ps of setup one flavour faster, and
-then swaps cells on a missing hold path one flavour slower (SLVT to LVT, LVT to RVT) until the path has 7 ps,
-keeping 10 ps of setup on every path it slows. A swap of a clock buffer on the launch side delays the capture clock
-of other paths, so the endpoints under the margin are listed again after each pass, up to four passes. The global-route repair stops at 0 ps of setup, and release 1.1's frozen
-database signed off at +9.9 ps. In this kit the three flavours
-of a cell differ only in their implant layer, so no wire moves. The ECO times one corner a session, as the sign-off
-does, because the port delays refer to the register nearest each corner's mean clock arrival.
+and the update bars SLVT flip-flops: in runs spare-3 and spare-4 a 92 um net from a flip-flop read 193 ps there, 303.7
+ps routed at the slow corner and 330.1 ps under the update. The last few picoseconds of hold are mended on the routed
+database by the hold ECO, which first swaps cells on each path under 15 ps of setup one flavour faster, and then swaps
+cells on a missing hold path one flavour slower (SLVT to LVT, LVT to RVT) until the path has 7 ps, keeping 10 ps of
+setup on every path it slows. A swap of a clock buffer on the launch side delays the capture clock of other paths, so
+the endpoints under the margin are listed again after each pass, up to four passes. The global-route repair stops at 0
+ps of setup, and release 1.1's frozen database signed off at +9.9 ps. In this kit the three flavours of a cell differ
+only in their implant layer, so no wire moves. The ECO times one corner a session, as the sign-off does, because the
+port delays refer to the register nearest each corner's mean clock arrival.
 
 - Flip-flops, clock gates and the delay buffers of the clock tree are LVT. The buffers of the trunk and the trees
   below the taps are SLVT, 438 cells in all.
@@ -838,22 +838,24 @@ Route and sign-off
 Only the nets whose pin lists changed are routed again, and every other net must keep its wiring exactly, since the
 sign-off's ``nets_rerouted`` goal is bounded by the derivation's count. Routed on the whole block, the router spent
 9.5 minutes on pin access and 10.6 minutes a pass, and stopped on wires it could not rip up (run meco-route-1).
-flow/scripts/meco_route.tcl therefore routes in a scratch copy of the edited database cut to a window 5 um around
-the changed nets' pins, with the cells up to 5 um beyond it kept, so that kept vias on their pins still see them.
-Every other net keeps its wire as an obstacle and loses its guides, because the router's passes rip up only nets
-that have guides. The pass that the router numbers 17 rips up every net, and in run spare-4 it broke six unchanged
-nets, so the route ends before it (``MECO_DROUTE_END_ITER = 16``, passes 0 to 16). The changed nets get guides on every layer over their
-pins' box and four gcells round it, laid as tiles of 8 gcells: once few violations are left, the router works in
-boxes the size of each guide that meets one, and a long net's single guide had made boxes too large to route in
-(run spare-3, where the router ran out of memory or stopped in an allocation). The session stops on any router violation,
-antenna violation or unrouted changed net. A spare's output under other nets' fixed wires can be out of the
-router's reach (in runs spare-4 and spare-5 the outputs of two spares of group 02_01 kept an M2 short through every
-pass), so after a route that ends with violations scripts/meco_avoid.py lists the spare cells on the violating
-changed nets, and the derivation, edits, proof and route are made again without them, up to three tries in all
-(``MECO_ROUTE_TRIES``); the list starts empty on each run. On spare-5's kit-update database the second try ended
-clean (run spare-6). scripts/meco_splice.py then copies the changed nets' wires, patch
-rectangles included, into the edited database and checks that each copy has the same shapes. Neither session
-extracts. The stock finishing steps then extract and stream with the update's rules, as for the kit-update ECO.
+flow/scripts/meco_route.tcl therefore routes in a scratch copy of the edited database cut to a window 5 um around the
+changed nets' pins, with the cells up to 5 um beyond it kept, so that kept vias on their pins still see them. Every
+other net keeps its wire as an obstacle and loses its guides, because the router's passes rip up only nets that have
+guides. The pass that the router numbers 17 rips up every net, and in run spare-4 it broke six unchanged nets, so the
+route ends before it (``MECO_DROUTE_END_ITER = 16``, passes 0 to 16). The changed nets get guides on M2 to M5
+(``MECO_TOP_LAYER``), under the clock trunk's M6 and M7 wires, whose non-default spacing the router held only as
+default spacing against an unrouted net (four M6 violations at ``clock_tap_west_south_out`` in run spare-6), over
+their pins' box and four gcells round it, laid as tiles of 8 gcells: once few violations are left, the router works in
+boxes the size of each guide that meets one, and a long net's single guide had made boxes too large to route in (run
+spare-3, where the router ran out of memory or stopped in an allocation). The session stops on any router violation,
+antenna violation or unrouted changed net. A spare's output under other nets' fixed wires can be out of the router's
+reach (in runs spare-4 and spare-5 the outputs of two spares of group 02_01 kept an M2 short through every pass), so
+after a route that ends with violations scripts/meco_avoid.py lists the spare cells on the violating changed nets, and
+the derivation, edits, proof and route are made again without them, up to three tries in all (``MECO_ROUTE_TRIES``);
+the list starts empty on each run. On spare-5's kit-update database the second try ended clean (run spare-6).
+scripts/meco_splice.py then copies the changed nets' wires, patch rectangles included, into the edited database and
+checks that each copy has the same shapes. Neither session extracts. The stock finishing steps then extract and stream
+with the update's rules, as for the kit-update ECO.
 
 The ECO signs off under ``signoff/compositor_meco.toml``. Its design is the patched copy, so the bench, the rtl check
 and the gate simulations take the changed function, and equiv compares with the copy's synthesis. Its ``[frozen]``

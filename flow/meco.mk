@@ -111,6 +111,9 @@ MECO_DROUTE_END_ITER = 16
 MECO_GUIDE_GCELLS = 4
 # The guides are laid in tiles of this many gcells a side (flow/scripts/meco_route.tcl).
 MECO_GUIDE_TILE_GCELLS = 8
+# The changed nets route on M2 to this layer, below the clock trunk's M6 and M7 (flow/scripts/meco_route.tcl). The
+# fan-out trees keep each new connection within 40 um.
+MECO_TOP_LAYER = M5
 MECO_ORFS_BASE = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(FLOW_DIR)/config.mk \
   WORK_HOME=$(MECO_BUILD) \
@@ -126,7 +129,7 @@ MECO_ORFS = $(MECO_ORFS_BASE) NUM_CORES=$(FLOW_THREADS)
 MECO_ROUTE_ARGS = MECO_EDITED_DB=$(MECO_BUILD)/meco_edited.odb MECO_NETS=$(MECO_NETS) \
   MECO_ROUTED_DB=$(MECO_BUILD)/5_route.odb MECO_SCRATCH_DB=$(MECO_BUILD)/meco_scratch.odb \
   MECO_WINDOW_MARGIN=$(MECO_WINDOW_MARGIN_UM) MECO_DROUTE_END_ITER=$(MECO_DROUTE_END_ITER) MECO_GUIDE_GCELLS=$(MECO_GUIDE_GCELLS) \
-  MECO_GUIDE_TILE_GCELLS=$(MECO_GUIDE_TILE_GCELLS) \
+  MECO_GUIDE_TILE_GCELLS=$(MECO_GUIDE_TILE_GCELLS) MECO_TOP_LAYER=$(MECO_TOP_LAYER) \
   MECO_ROUTE_REPORT=$(MECO_BUILD)/reports/meco_route.rpt MECO_DRC_REPORT=$(MECO_BUILD)/reports/meco_route_drc.rpt \
   MECO_ANTENNA_REPORT=$(MECO_BUILD)/reports/meco_antenna.rpt
 

@@ -135,8 +135,9 @@ Metal-only ECO: trial on spare-5's kit-update database
 With the route's retry (flow 4cba4c4) on spare-5's kit-update database: the first try left the M2 short at
 ``spare_02_01_nor2_1``'s output; ``scripts/meco_avoid.py`` listed that spare, and the second try's derivation took
 ``spare_02_01_nor2_0`` instead, again 139 nets (the committed bound), and routed clean (901 s, 0 violations, no
-antenna violation; 136 of the 139 changed nets had wires to route, and the splice copied all 136). ``meco_avoid.py`` was also run once on a
-report whose violation named no changed net, and stopped with that message. The finishing steps took two minutes.
+antenna violation; 136 of the 139 changed nets had wires to route, and the splice copied all 136). ``meco_avoid.py``
+was also run once on a report whose violation named no changed net, and stopped with that message. The finishing steps
+took two minutes.
 
 Its sign-off (``signoff run signoff/compositor_meco.toml``, 4 jobs, 77 minutes): ``SIGNOFF FAIL compositor_meco (not
 signed off): 27 passed; failed: electrical``. Every other item passed, among them frozen (ports, pins, pin order,
@@ -156,3 +157,45 @@ their complements) fanned out from an x1 flip-flop or gate to 10 to 18 spare inp
 0.63 ns), and x1 spare gates placed between their inputs and their register drove that register from far away (the
 ``gaze_x`` and ``gaze_y`` D pins up to 0.41 ns). spare-5's own long nets (``beat[231]`` D, the test-enable
 buffers) are in the list too, at 0.32 to 0.35 ns; this run's base mends those.
+
+Metal-only ECO on spare-6's kit-update database
+-----------------------------------------------
+
+The derivation of 6731d72 adds spare buffer trees for spread fan-out and repeaters to far loads. It ran with that
+commit's scripts; the outer retry loop was the one of 4cba4c4, which does not compare the bound after the clean try,
+so ``make meco-bound`` was run by hand afterwards (the loop of 6731d72 compares it). The route took three tries:
+
+.. code-block:: text
+
+   try 1: 351 nets whose pin list changes; 18 violations left (M2 shorts at spare outputs); 17 spares listed
+   try 2: 353 nets; 1 violation left (spare_01_01_buf_0's output); 1 more spare listed
+   try 3: 350 nets; proved equal to the patched RTL at all 865 points of the decoder (833 registers paired by
+          name); 1,198 edits; window route 1,063 s, 0 violations, no antenna violation, 347 of 350 nets with
+          wires to route, all copied
+   spare cells used: 223 (AOI21 23, OAI21 4, NAND2 69, NOR2 53, INV 48, BUFx2 26), of them 182 in fan-out
+   trees and repeaters: 12 existing nets fed through trees (the clamp's select nets: 10 and 11 spare inputs over
+   123 and 147 um, 15 and 20 cells), 23 points' loads reached through repeaters (up to 10 cells)
+   finishing steps: 3 minutes; the GDS merge joined no path
+
+The 18 avoided spares are mostly NAND2 and NOR2 cells of the inverter pairs, and three buffers, in groups where the
+base's M2 wiring covers their outputs; group 02_01's tie-high net shorted where two pairs tie a NAND2 input high.
+The sign-off's bound was written from try 3: 350.
+
+Its sign-off (``signoff run signoff/compositor_meco.toml``, 12 jobs): electrical passed at every corner (13 of 13
+items), slack 36 of 36, frozen, equiv, bench, coverage, mutants, drc, lvs, clocks, ir and power passed, and the
+routing item failed on the router's own rules:
+
+.. code-block:: text
+
+   fail rules/Metal_Spacing/M6: 4 violations
+     clock_tap_west_south_out and meco_spare_07_02_nor2_3 at (150.372, 42.416) and (150.375, 42.416) um
+     clock_tap_west_south_out and net11667 at (153.233, 42.416) um
+     clock_tap_west_south_out and net11668 at (131.028, 42.928) um
+
+The tap net carries the clock trunk's non-default rule (double spacing on M6 and M7). In the window route it is an
+unchanged net kept as an obstacle, and the router held only the default spacing to it. The own checks on this
+database (``make meco-checks``, run with the chain's stamp taken as made) pass: SPARE-CELLS PASS (129 groups whole,
+575 pins in use), BARRED-CELLS PASS (0 of 560,097), CLOCK-TREE PASS (335.5 ps, 59.6 ps), VT-SHARE PASS (21.81%).
+
+The route now keeps the changed nets on M2 to M5 (``MECO_TOP_LAYER``), guides and router alike, below the trunk's
+layers; the fan-out trees keep each new connection within 40 um.
