@@ -84,3 +84,5 @@ skew-2,2026-12-24,6d6eb18,(not kept),branch balance trial stopped at global rout
 skew-3,2026-12-24,6d6eb18,(not kept),branch balance trial: trimmed branches gain again from one step early (clk_core 300.0 to 329.6 ps); global route stopped on five SRAM clock pins outside their bounds,,,,,,,,,,,,spare-6.rst
 skew-4,2026-12-24,6d6eb18,(not kept),branch balance trial stopped at global route: skew-3 with flavour swaps of the delay cells (clk_core 292.7 to 330.4 ps; clk_noc 181.2 to 215.6 ps),,,,,,,,,,,,spare-6.rst
 ci-24,2026-12-24,6d6eb18,6731d72,CI from a clean clone of the spare-6 flow and the metal-only fan-out trees (passed; 798 s),-,-,-,-,-,,,,,,,ci-24.rst
+spare-6-meco,2026-12-24,6d6eb18+patch,6731d72,metal-only ECO on spare-6's kit-update database with spare fan-out trees (223 spares; 350 nets; clean on the third try): sign-off FAILS routing only (4 M6 spacing violations at the clock tap's non-default rule); electrical and goals pass,+10.2,0.0,,,+6.23 (fast),,0,12748,,88371,21.81,spare-6.rst
+ci-25,2026-12-24,6d6eb18,76663a6,CI from a clean clone with the metal-only route below M6 and the run spare-6 records (passed; 796 s),-,-,-,-,-,,,,,,,ci-24.rst

@@ -181,9 +181,12 @@ The 18 avoided spares are mostly NAND2 and NOR2 cells of the inverter pairs, and
 base's M2 wiring covers their outputs; group 02_01's tie-high net shorted where two pairs tie a NAND2 input high.
 The sign-off's bound was written from try 3: 350.
 
-Its sign-off (``signoff run signoff/compositor_meco.toml``, 12 jobs): electrical passed at every corner (13 of 13
-items), slack 36 of 36, frozen, equiv, bench, coverage, mutants, drc, lvs, clocks, ir and power passed, and the
-routing item failed on the router's own rules:
+Its sign-off (``signoff run signoff/compositor_meco.toml``, 12 jobs, 45 minutes): ``SIGNOFF FAIL compositor_meco
+(not signed off): 27 passed; failed: routing``. Electrical passed at every corner (13 of 13 items; worst slew
+0.3068 ns at SS on the base's ``wire8060``, worst spare output 13.93 fF), slack 36 of 36 (setup +10.2 ps at SS, hold
++6.23 ps at FF), goals 8 of 8 (cells_added, cells_removed, cells_moved, cells_resized 0; nets_rerouted 350, at most
+350), frozen, equiv, bench, coverage, mutants, gatesim (24 of 24), drc, lvs, clocks, ir and power; power 114.62 mW,
+wire 629,671 um. The routing item failed on the router's own rules:
 
 .. code-block:: text
 
