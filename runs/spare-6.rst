@@ -202,3 +202,13 @@ database (``make meco-checks``, run with the chain's stamp taken as made) pass: 
 
 The route now keeps the changed nets on M2 to M5 (``MECO_TOP_LAYER``), guides and router alike, below the trunk's
 layers; the fan-out trees keep each new connection within 40 um.
+
+The same derivation (try 3's avoid list, 350 nets, proved again at all 865 points) was routed once more with the
+guides on M2 to M5 (76663a6, in a build folder of its own, then put in place of the first): 0 violations after
+1,087 s, no antenna violation, 347 of 350 nets spliced, the GDS merge joined no path. The router still left the
+guides for ten short M6 segments (none on M7), against 183 M6 and M7 wire segments in the first route. A partial
+sign-off of that database (``signoff run signoff/compositor_meco.toml --only routing,frozen,goals --out
+build/signoff/meco_m5``, 9 minutes) passed routing (6 of 6: 0 rule violations, 0 shorts, 0 opens) and frozen (6 of
+6), and the goals cells_added, cells_removed, cells_moved, cells_resized (0) and nets_rerouted (350, at most 350);
+the goals bench_line_cycles and die_area_um2 report an error there because a partial run measures neither. The
+whole sign-off of this database was not run in this session, so the metal-only ECO is not signed off.

@@ -106,8 +106,9 @@ foreach inst [$block getInsts] {
 set layers {}
 # The changed nets' guides stay at or below MECO_TOP_LAYER, under the M6 and M7 wires of the clock trunk and taps,
 # whose non-default spacing the router does not hold against a net that it does not route (run spare-6: four M6
-# spacing violations between clock_tap_west_south_out and changed nets). The router keeps to the guides' layers;
-# set_routing_layers in this session stops it (DRT-0415 on the kept nets).
+# spacing violations between clock_tap_west_south_out and changed nets). The router may still leave the guides for
+# short M6 segments: 10 wire segments on M6 and none on M7 in spare-6's second route, against 183 on M6 and M7 with
+# guides on every layer. set_routing_layers in this session stops the router (DRT-0415 on the kept nets).
 set top_level [[$tech findLayer $::env(MECO_TOP_LAYER)] getRoutingLevel]
 for {set level [$block getMinRoutingLayer]} {$level <= min($top_level, [$block getMaxRoutingLayer])} {incr level} {
   lappend layers [$tech findRoutingLayer $level]
