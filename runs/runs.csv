@@ -87,3 +87,4 @@ ci-24,2026-12-24,6d6eb18,6731d72,CI from a clean clone of the spare-6 flow and t
 spare-6-meco,2026-12-24,6d6eb18+patch,6731d72,metal-only ECO on spare-6's kit-update database with spare fan-out trees (223 spares; 350 nets; clean on the third try): sign-off FAILS routing only (4 M6 spacing violations at the clock tap's non-default rule); electrical and goals pass,+10.2,0.0,,,+6.23 (fast),,0,12748,,88371,21.81,spare-6.rst
 ci-25,2026-12-24,6d6eb18,76663a6,CI from a clean clone with the metal-only route below M6 and the run spare-6 records (passed; 796 s),-,-,-,-,-,,,,,,,ci-24.rst
 spare-6-meco-m5,2026-12-24,6d6eb18+patch,76663a6,metal-only route of spare-6's derivation with guides on M2 to M5: 0 violations; partial sign-off (routing/frozen/goals) passes routing and frozen; whole sign-off not run,,,,,,,0,,,,,spare-6.rst
+ci-26,2026-12-24,6d6eb18,7a1292a,CI from a clean clone with the M2-to-M5 metal-only route records (passed; 693 s),-,-,-,-,-,,,,,,,ci-24.rst
