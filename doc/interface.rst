@@ -400,8 +400,8 @@ register. The limit is 14.
    * - 13
      - ``pix_data``, written straight from stage 4 when the output FIFO is empty
 
-An assertion in the RTL checks in simulation that a word read at edge 0 reaches ``pix_data`` at edge 13 when the FIFO is
-empty.
+An assertion in the RTL checks in simulation that a word read at edge 0 reaches ``pix_data`` at edge 5 + 2 x ``LAYERS``
+(13 at four layers, 11 at three) when the FIFO is empty.
 
 Where requests meet
 -------------------

@@ -465,19 +465,22 @@ module compositor #(
   assign scan_out = 16'd0;
 
   // PIPELINE DEPTH CHECK
-  // Pixel (0, 0) is tagged when its word is read, and must load pix_data 13 edges later whenever the output FIFO was
-  // empty before that edge.
-  logic [12:0] depth_tag;
-  logic        depth_end;
-  logic        output_was_empty;
+  // Pixel (0, 0) is tagged when its word is read, and must load pix_data PIPELINE_EDGES edges later whenever the output
+  // FIFO was empty before that edge: five edges from the SRAM read to the lane output, and two for each layer in the
+  // over-blender.
+  localparam int PIPELINE_EDGES = 5 + 2 * LAYERS;
+
+  logic [PIPELINE_EDGES-1:0] depth_tag;
+  logic                      depth_end;
+  logic                      output_was_empty;
 
   always_ff @(posedge clk_core) begin
     if (rst_core) begin
       depth_tag <= '0;
       depth_end <= 1'b0;
     end else begin
-      depth_tag <= {depth_tag[11:0], read_sof[0]};
-      depth_end <= depth_tag[12];
+      depth_tag <= {depth_tag[PIPELINE_EDGES-2:0], read_sof[0]};
+      depth_end <= depth_tag[PIPELINE_EDGES-1];
     end
   end
 
@@ -488,10 +491,10 @@ module compositor #(
   always_ff @(posedge clk_core) begin
     if (!rst_core && output_was_empty) begin
       if (depth_end) begin
-        assert (pix_valid && pix_sof) else $error("pixel (0, 0) missed pix_data at edge 13");
+        assert (pix_valid && pix_sof) else $error("pixel (0, 0) missed pix_data at edge %0d", PIPELINE_EDGES);
       end
       if (pix_valid && pix_sof) begin
-        assert (depth_end) else $error("pixel (0, 0) reached pix_data away from edge 13");
+        assert (depth_end) else $error("pixel (0, 0) reached pix_data away from edge %0d", PIPELINE_EDGES);
       end
     end
   end
