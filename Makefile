@@ -25,8 +25,8 @@ include flow/handoff.mk
 
 # CI ENTRY
 # CI runs these side by side. The three sign-off runs take 7 of the 15 cores and the flow takes 8 threads.
-test: model-test four-state four-state-selftest layers3 layers3-selftest vt-share-selftest kit-update-selftest bench \
-  coverage mutants flow-ci flow-ci-selftest early check-floorplan check-floorplan-selftest vt-share
+test: model-test four-state four-state-selftest layers3 layers3-selftest meco-patch-check vt-share-selftest \
+  kit-update-selftest bench coverage mutants flow-ci flow-ci-selftest early check-floorplan check-floorplan-selftest vt-share
 
 model-test:
 	$(PYTHON) -m pytest -q -p no:cacheprovider model

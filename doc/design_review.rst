@@ -50,7 +50,7 @@ and a metal-only ECO) against the requirements, the interface specification, the
        forbids. Split at the page, a line needs 20 inset bursts, above the cap of 16 then planned.
      - serious
      - Bursts are cut at every 512-byte boundary. Up to 24 bursts are in flight, 8 of them periphery, and the inset
-       landing is derived again at 1.10 us.
+       landing is derived again at 1.33 us.
      - ``inset_page``, with the memory model's check that no burst crosses 4 KiB
    * - 5
      - ``rst_core_n`` after word 1 of a 4-word descriptor. The sender still holds word 2, which the decoder takes as a
@@ -133,8 +133,8 @@ and a metal-only ECO) against the requirements, the interface specification, the
      - ``cmd_ready`` appeared unable to meet its 500 ps output delay behind a 310 ps clock tree.
      - none, not a fault
      - Port budgets count from the mean clock arrival at the registers, so the insertion delay cancels and the pin
-       register has 909 - 27 - 500 = 382 ps less OCV. The binding rule is that port registers lie within 30 ps of the
-       mean arrival.
+       register has 909 - 27 - 500 = 382 ps less OCV. The binding rule is that port registers lie within 5% of the period
+       of the mean arrival, with at least 30 ps allowed (45.5 ps on clk_core, 62.5 ps on clk_noc).
      - ``signoff run --early`` at placement holds the SDC's budgets. Slack and clock latencies at the ports are judged
        only by the whole sign-off run on the routed database, which has not been run yet.
    * - 17

@@ -186,10 +186,12 @@ tape-out and not rely on the timing views alone for hold. No flat chip-level run
 What the block assumes
 ----------------------
 
-- NoC read latency is at most 400 ns from an accepted address to its first beat. The block is sized for that figure,
-  with the worst inset fill landing 1.10 us into its 1.862 us line. Well above it, the first limit reached is the
-  periphery share of 8 bursts in flight, which carries 4 KiB per round trip against a periphery rate of 4.4 GB/s and
-  so runs short at about 4,096 B / 4.4 GB/s = 0.93 us.
+- NoC read latency is at most 400 ns from an accepted address to its first beat. The latency runs from the accepted
+  address to the first beat, when no other burst's beats are ahead of it; the beats of bursts in flight then follow at
+  up to one per clk_noc cycle as ``axi_rready`` allows. The block is sized for that figure, with the worst inset fill
+  landing 1.33 us into its 1.862 us line. Above it, lines start late. With four layers every odd line is late from
+  about 0.5 us, because the periphery bursts due at that line wait behind its inset data, which wins the deadline
+  tie, and the core side takes fill data at no more than 13.2 GB/s (doc/specification.rst, Fetch scheduler).
 - The interconnect returns read data in order for each ``arid``, as AXI4 requires, and may interleave IDs. The
   block's bursts stay inside one 512-byte block, so none crosses a 4 KiB page.
 - The display interface paces output by ``pix_ready``. A frame needs 3.81 ms of the 8.33 ms at 120 Hz.
@@ -201,15 +203,15 @@ What the block assumes
   block feeds its M9 straps from the whole pad footprint, and its IR figure rests on this. The sign-off assumes VDD
   pad centres at x = 12.5 + 50i, y = 20.5 + 50j um from the die's lower left corner and VSS pads 25 um further in both
   directions (scripts/bump_sources.py); a chip whose bumps fall elsewhere over the block should rerun the IR check
-  with its own map. The drop was 1.95% on VDD and 1.61% on VSS (run release-4; 1.96% and 1.62% on the ECO database),
-  3% being this level's share.
+  with its own map.
 - Each SRAM draws 3.0 mW, which is an estimate. The twelve make 36 mW of the 60 to 90 mW expected for the block.
   The sign-off counts each SRAM at its Liberty power on the workload (about 3.2 mW) plus the locked 3.0 mW, about
   6.2 mW an SRAM and 74 mW for the twelve, so the block's power and IR figures below lie above what the 3.0 mW
   assumption gives, by about 38 mW.
-- The static drop limit of 3% on each rail is this level's share. The block uses 1.95% of it on VDD and 1.61% on
-  VSS (release-4), so 1.05 and 1.39 points of that share are left unused; the chip's grid and package drop come on top of the
-  3%, within the chip's own budget.
+- The limit of 3% static drop on each rail is shared out between the levels of the hierarchy, because their drops
+  add. The block's figure is taken with ideal sources at the pad footprints on its own M9 straps, so it is this
+  level's part alone. The block uses 1.95% (VDD) and 1.61% (VSS) of the 3% (run release-4, frozen database; 1.96% and
+  1.62% on its ECO database), so the chip's grid, bumps and package have 1.05 and 1.39 points left.
 
 Hand-off views
 --------------
@@ -238,7 +240,8 @@ database changes. The target fails if any view is missing or empty.
      - functional-mode constraints (``scan_en`` held low), written out flat from the committed SDC
    * - ``compositor_shift.sdc``
      - scan-shift constraints (``scan_en`` held high, both clocks at 100 MHz), written the same way in a session of
-       its own
+       its own. With the kit's Liberty, a clock gate held open by ``scan_en`` passes no clock edge in OpenSTA, so time
+       shift mode with the ``when`` condition of the ICG cells' falling arc removed, as the block's sign-off does.
    * - ``compositor_scan_chains.json``
      - the order of the 16 chains, flop by flop from ``scan_in[n]`` to ``scan_out[n]``, with each chain's clock,
        edge, length and whether it inverts

@@ -106,7 +106,8 @@ Core reset alone (``rst_core_n``)
    Every configuration field returns to its reset value, the raster stops, the output FIFO is emptied and the status
    flags clear. The decoder then discards command words up to and including the first word with ``cmd_last``, because a
    sender that was not reset may be in the middle of a packet. A sender must therefore open with a null packet after a
-   core reset. The NoC side, which is not in reset, issues no new read bursts. A read address that was already presented
+   core reset. Command words accepted after ``rst_core_n`` falls, before ``cmd_ready`` drops, are lost with the reset.
+   The NoC side, which is not in reset, issues no new read bursts. A read address that was already presented
    (``axi_arvalid`` high) is held until ``axi_arready`` takes it, because AXI4 forbids withdrawing it. It counts as
    outstanding from the cycle in which ``axi_arvalid`` rose. The NoC side accepts and drops the data of every outstanding
    burst, and it starts accepting new requests only when the core side is out of reset and no burst is outstanding.
@@ -191,11 +192,13 @@ Bits not named in a payload word are ignored.
 A packet fails its checks when its opcode is unknown (7 to 15), its length field differs from the opcode's length, its
 ``cmd_last`` comes on another word than the one the length field names, its layer is ``LAYERS`` or more, or a field lies
 outside its range. A failed packet writes nothing and sets ``cmd_error``. It is discarded alone: when the failure is
-found before its ``cmd_last`` (an unknown opcode, a wrong length field, or a word beyond the stated length), the decoder
-drops words up to and including that packet's ``cmd_last``; when it is found at ``cmd_last``, nothing more is dropped.
-The first packet after a core reset is discarded without setting ``cmd_error``. ``cmd_error`` rises no later than 3
-cycles after the word on which the failure is found: the first word beyond the stated length, a word with an early
-``cmd_last``, or the header of an unknown opcode or wrong length field.
+found before its ``cmd_last`` (an unknown opcode, a wrong length field, a layer of ``LAYERS`` or more, or a word beyond
+the stated length), the decoder drops words up to and including that packet's ``cmd_last``; when it is found at
+``cmd_last``, nothing more is dropped. The first packet after a core reset is discarded without setting ``cmd_error``.
+``cmd_error`` rises no later than 3 cycles after the word on which the failure is found: the header of an unknown
+opcode, a wrong length field or a layer of ``LAYERS`` or more, the first word beyond the stated length, a word with an
+early ``cmd_last``, or the ``cmd_last`` of a packet with a field out of range. It may rise as soon as the failure is
+certain, for example at a word that the length field names as last and that lacks ``cmd_last``.
 
 .. list-table:: Configuration fields and reset values
    :header-rows: 1
@@ -258,14 +261,17 @@ While ``run`` is 0 the raster is idle. When ``run`` is 1 and the raster is idle,
 and 1 and the frame starts. That copy also supplies the frame-level fields of the first frame. It holds every packet
 accepted before the ``CONTROL`` packet that sets ``run``, and no packet whose ``cmd_last`` is accepted 4 or more cycles
 after it. In between, either outcome is allowed. Frames then follow each other without a gap. When ``run`` is 0 at the end of a frame's last
-line, the raster becomes idle after that frame.
+line, the raster becomes idle after that frame. ``run`` is read when line 2,047's last pixels are issued, between the
+transfers of its pixels 2,015 and 2,047 at the port, and a change of ``run`` in that window may act on either frame.
 
 A line starts when every enabled layer's source rows for it are in the line buffers. Until then the raster waits, and
 ``late_line`` is set, except for line 0 of the first frame after ``run`` rises or after a core reset. That line 0 waits
 for the periphery rows 0 and 1 and the inset row 0 of every enabled layer, so that line 1 is not late at the stated
 memory latency. With the memory within its stated latency and any pattern of ``pix_ready``, ``late_line`` stays clear. Once a line has
-started, its pixels are issued in order, one per cycle while the output FIFO (32 pixels) has room. A full FIFO delays the
-issue but does not set ``late_line``. With ``pix_ready`` held high and the memory answering within its stated latency, the
+started, its pixels are issued in order, in groups of four on consecutive cycles, each group when the output FIFO
+(32 pixels) has room for four. ``pix_valid`` stays high from a line's first pixel to its last. A full FIFO delays the
+issue but does not set ``late_line``. ``late_line`` is set only when the output FIFO has room for the line's first four
+pixels and a fill for the line is incomplete. With ``pix_ready`` held high and the memory answering within its stated latency, the
 first pixels of consecutive lines transfer exactly 2,048 cycles apart. With no layer enabled every pixel is the
 background colour.
 
@@ -284,14 +290,18 @@ premultiplied by alpha. A 32-byte beat holds 8 pixels, the lowest address in bit
 Every burst has ``axi_arsize`` = 5 (32 bytes), ``axi_arburst`` = 1 (INCR) and ``axi_arid`` = the layer number, and never
 crosses a 512-byte address boundary. A periphery row (4,096 bytes) is therefore read as 8 bursts of 16 beats, and an inset
 row (2,048 bytes) as 4 bursts when 4 x0 is a multiple of 512 and as 5 bursts otherwise. Each needed row is read once per
-use, except after a NoC reset. A burst is outstanding from the cycle in which its address is presented
+use, except after a NoC reset. Rows for a frame that does not follow, because ``run`` fell or a reset comes, may still
+be read. A burst is outstanding from the cycle in which its address is presented
 (``axi_arvalid`` high) until its last beat is accepted. At most 24 bursts are outstanding at once, of which at most 8
 are periphery bursts. ``axi_rready`` is high whenever the NoC side is out of reset and the
 return FIFO has room.
 
 Read data may interleave between IDs and returns in order within an ID. A beat whose ``axi_rresp`` is 2 or 3 (SLVERR,
-DECERR) is written as 8 transparent black pixels (all bytes zero) and sets ``axi_error``. The block assumes a read latency
-of at most 400 ns from address to first beat. A slower memory makes lines late but never wrong.
+DECERR) is written as 8 transparent black pixels (all bytes zero) and sets ``axi_error``. A beat whose data is dropped
+after a core reset, or that a reset empties from the return FIFO, sets no flag. The block assumes a read latency of at
+most 400 ns. The latency runs from the accepted address to the first beat, when no other burst's beats are ahead of
+it; the beats of bursts in flight then follow at up to one per clk_noc cycle as ``axi_rready`` allows. A slower memory
+makes lines late but never wrong.
 
 Pixel arithmetic
 ----------------
@@ -360,7 +370,8 @@ Status
      - ``axi_error``
      - a beat returns with ``axi_rresp`` of 2 or 3
 
-The flags are sticky. A core reset or a ``CONTROL`` packet with ``clear_status`` clears them. ``late_line`` and
+The flags are sticky. A core reset or a ``CONTROL`` packet with ``clear_status`` clears them. ``late_line`` is set
+again every fourth cycle while a line start waits for a fill, so a ``clear_status`` during the wait does not hold. ``late_line`` and
 ``cmd_error`` rise no later than 16 cycles after their cause, and a clear shows within the same time. ``axi_error``
 rises no later than 40 ``clk_core`` cycles after the error beat is accepted at the AXI port: the beat may wait behind
 the 8 entries of the return FIFO and the beat register, each written into the line buffers as two words in at most 3

@@ -174,8 +174,9 @@ The main rates follow from one pixel per cycle:
   The display interface sets the pace by ``pix_ready``, and the rest of the frame period is blanking.
 - Each line needs 512 x 4 B = 2 KiB of inset per layer. A periphery row of 1,024 x 4 B = 4 KiB serves two lines, so
   it costs 2 KiB per line per layer on average. Four layers need 8 KiB + 8 KiB = 16 KiB per line.
-- 16 KiB / 1.862 us = 8.8 GB/s. That is 34% of the AXI port's 32 B x 800 MHz = 25.6 GB/s, and 50% of the core side's
-  drain of one 128-bit word per cycle, 16 B x 1.1 GHz = 17.6 GB/s.
+- 16 KiB / 1.862 us = 8.8 GB/s. That is 34% of the AXI port's 32 B x 800 MHz = 25.6 GB/s, and 67% of the core side's
+  drain. The fetch scheduler launches a 128-bit fill word in at most three cycles of every four, because one phase in
+  four is kept for pixel reads, which gives 12 B x 1.1 GHz = 13.2 GB/s.
 - The periphery fill window is 2 x 1.862 = 3.72 us for 16 KiB, and the inset window 1.862 us for 8 KiB. Each needs
   4.4 GB/s.
 
@@ -211,14 +212,14 @@ a 256-bit data FIFO of 8 entries.
 
 We size the in-flight limits against an assumed NoC read latency of at most 400 ns to the first beat:
 
-- To keep the drain busy through that latency, 0.4 us x 17.6 GB/s = 7,040 B, or 14 bursts of 512 B, must be in flight.
+- To keep the drain busy through that latency, 0.4 us x 13.2 GB/s = 5,280 B, or 11 bursts of 512 B, must be in flight.
   The cap of 24 leaves room above that, and bounds the outstanding data at 24 x 512 B = 12 KiB.
 - The inset bursts for line k+2 become eligible when line k+1 starts. In the worst case 8 KiB of inset in 20 bursts
-  sits behind the 8 periphery bursts (4 KiB) already in flight. It lands within 0.4 us + 12 KiB / 17.6 GB/s = 1.10 us
-  of the line start, against 1.862 us, which leaves 0.76 us.
+  sits behind the 8 periphery bursts (4 KiB) already in flight. It lands within 0.4 us + 12 KiB / 13.2 GB/s = 1.33 us
+  of the line start, against 1.862 us, which leaves 0.53 us.
 - The 28 bursts exceed the cap, so 4 inset bursts wait. They are issued as the first 4 periphery bursts retire, at
-  0.4 + 2 KiB / 17.6 GB/s = 0.52 us, and their data begins at 0.92 us. The data issued ahead of them drains until at
-  least 0.4 + 10 KiB / 17.6 GB/s = 0.98 us, so the drain does not pause and the 1.10 us figure holds.
+  0.4 + 2 KiB / 13.2 GB/s = 0.56 us, and their data begins at 0.96 us. The data issued ahead of them drains until at
+  least 0.4 + 10 KiB / 13.2 GB/s = 1.18 us, so the drain does not pause and the 1.33 us figure holds.
 
 Configuration timing
 --------------------
@@ -910,9 +911,10 @@ data from the address and answers with the assumed latency. It checks each burst
    * - ``windows``
      - band widths of 2 and 64 pixels, empty and full-panel windows, and priority ties
 
-The simulator's cost goes by time steps, and the frame run alone is 4.2 million core cycles. The ``frame``,
-``windows``, ``commands``, ``inset_page`` and ``rresp`` runs therefore toggle ``clk_noc`` on each falling ``clk_core``
-edge, which gives the NoC side half the core rate (still 17.6 GB/s). The workload, gaze, latency, backpressure,
-slow NoC and both reset runs keep the two clocks unrelated at their stated rates, so that only they exercise the
-crossings at an arbitrary phase. All twelve runs take about 85 to 100 s together on this machine, over the 40 s that
-the sign-off asks for, because the frame run alone takes 70 to 85 s, about 90% of it in the design's own evaluation.
+The simulator's cost goes by time steps, and the frame run alone is 4.2 million core cycles. The ``frame``, ``windows``,
+``commands``, ``inset_page`` and ``rresp`` runs therefore toggle ``clk_noc`` on each falling ``clk_core`` edge, which
+gives the NoC side half the core rate (17.6 GB/s, still above the core side's 13.2 GB/s drain). The workload, gaze,
+latency, backpressure, slow NoC and both reset runs keep the two clocks unrelated at their stated rates, so that only
+they exercise the crossings at an arbitrary phase. All twelve runs take about 85 to 100 s together on this machine, over
+the 40 s that the sign-off asks for, because the frame run alone takes 70 to 85 s, about 90% of it in the design's own
+evaluation.

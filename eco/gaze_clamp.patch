@@ -1,8 +1,8 @@
 diff --git a/doc/interface.rst b/doc/interface.rst
-index 6bbc62f..182030b 100644
+index 2b00707..c799494 100644
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -165,7 +165,8 @@ accepts one word in every cycle outside reset (``cmd_ready`` is high), assembles
+@@ -166,7 +166,8 @@ accepts one word in every cycle outside reset (``cmd_ready`` is high), assembles
     * - ``GAZE``
       - 2
       - 1
@@ -12,33 +12,37 @@ index 6bbc62f..182030b 100644
     * - ``BAND``
       - 3
       - 1
-@@ -189,13 +190,14 @@ accepts one word in every cycle outside reset (``cmd_ready`` is high), assembles
+@@ -190,15 +191,16 @@ accepts one word in every cycle outside reset (``cmd_ready`` is high), assembles
  Bits not named in a payload word are ignored.
  
  A packet fails its checks when its opcode is unknown (7 to 15), its length field differs from the opcode's length, its
 -``cmd_last`` comes on another word than the one the length field names, its layer is ``LAYERS`` or more, or a field lies
 -outside its range. A failed packet writes nothing and sets ``cmd_error``. It is discarded alone: when the failure is
--found before its ``cmd_last`` (an unknown opcode, a wrong length field, or a word beyond the stated length), the decoder
--drops words up to and including that packet's ``cmd_last``; when it is found at ``cmd_last``, nothing more is dropped.
--The first packet after a core reset is discarded without setting ``cmd_error``. ``cmd_error`` rises no later than 3
--cycles after the word on which the failure is found: the first word beyond the stated length, a word with an early
--``cmd_last``, or the header of an unknown opcode or wrong length field.
+-found before its ``cmd_last`` (an unknown opcode, a wrong length field, a layer of ``LAYERS`` or more, or a word beyond
+-the stated length), the decoder drops words up to and including that packet's ``cmd_last``; when it is found at
+-``cmd_last``, nothing more is dropped. The first packet after a core reset is discarded without setting ``cmd_error``.
+-``cmd_error`` rises no later than 3 cycles after the word on which the failure is found: the header of an unknown
+-opcode, a wrong length field or a layer of ``LAYERS`` or more, the first word beyond the stated length, a word with an
+-early ``cmd_last``, or the ``cmd_last`` of a packet with a field out of range. It may rise as soon as the failure is
+-certain, for example at a word that the length field names as last and that lacks ``cmd_last``.
 +``cmd_last`` comes on another word than the one the length field names, its layer is ``LAYERS`` or more, or a field
 +other than a gaze coordinate lies outside its range. A ``GAZE`` packet therefore fails only when its length field or the
 +place of its ``cmd_last`` is wrong. A failed packet writes nothing and sets ``cmd_error``. It is discarded alone: when
-+the failure is found before its ``cmd_last`` (an unknown opcode, a wrong length field, or a word beyond the stated
-+length), the decoder drops words up to and including that packet's ``cmd_last``; when it is found at ``cmd_last``,
-+nothing more is dropped. The first packet after a core reset is discarded without setting ``cmd_error``. ``cmd_error``
-+rises no later than 3 cycles after the word on which the failure is found: the first word beyond the stated length, a
-+word with an early ``cmd_last``, or the header of an unknown opcode or wrong length field.
++the failure is found before its ``cmd_last`` (an unknown opcode, a wrong length field, a layer of ``LAYERS`` or more,
++or a word beyond the stated length), the decoder drops words up to and including that packet's ``cmd_last``; when it
++is found at ``cmd_last``, nothing more is dropped. The first packet after a core reset is discarded without setting
++``cmd_error``. ``cmd_error`` rises no later than 3 cycles after the word on which the failure is found: the header of
++an unknown opcode, a wrong length field or a layer of ``LAYERS`` or more, the first word beyond the stated length, a
++word with an early ``cmd_last``, or the ``cmd_last`` of a packet with a field out of range. It may rise as soon as the
++failure is certain, for example at a word that the length field names as last and that lacks ``cmd_last``.
  
  .. list-table:: Configuration fields and reset values
     :header-rows: 1
 diff --git a/doc/specification.rst b/doc/specification.rst
-index 18ef691..f866d89 100644
+index 259e829..1e6a1d8 100644
 --- a/doc/specification.rst
 +++ b/doc/specification.rst
-@@ -223,11 +223,12 @@ We size the in-flight limits against an assumed NoC read latency of at most 400
+@@ -224,11 +224,12 @@ We size the in-flight limits against an assumed NoC read latency of at most 400
  Configuration timing
  --------------------
  
@@ -56,7 +60,7 @@ index 18ef691..f866d89 100644
  
  The settings fall in two groups:
  
-@@ -645,7 +646,9 @@ The ECO signs off under ``signoff/compositor_eco.toml``, with the same limits, t
+@@ -711,7 +712,9 @@ The ECO signs off under ``signoff/compositor_eco.toml``, with the same limits, t
  a ``[frozen]`` table whose start is the frozen routed database and which keeps the ports, pins and their order, the
  outline, the placement and the logic. Its own checks are the barred-cell count (zero on the ECO database), the
  clock-tree check and the SLVT share, each with its own row in signoff/pending while it misses. Any RTL or test change

@@ -224,3 +224,8 @@ meco-checks: meco-finish
 
 signoff-meco-run: meco-finish meco-synth
 	signoff run $(MECO_CONFIG) -j $(SIGNOFF_JOBS) --record
+
+# The patch must apply to the base's sources as they stand.
+meco-patch-check:
+	git apply --check $(MECO_PATCH)
+	@echo "meco-patch-check: $(MECO_PATCH) applies to the tree"
