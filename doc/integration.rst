@@ -2,10 +2,10 @@ Integration notes
 =================
 
 ``compositor`` is the per-eye foveated layer compositor. It reads four layers over an AXI4 read port, takes its
-configuration as packets on a command stream, and drives one 2,048 x 2,048 panel over a valid/ready pixel stream at
-one pixel per clk_core cycle. The chip carries two instances, one per eye. Each is hardened flat in ASAP7 with its
-twelve ``fakeram_256x128`` SRAMs inside. The RTL is frozen from commit 6d6eb18, and its floorplan fixes the die at
-327.456 x 166.320 um (core 323.136 x 162.000 um).
+configuration as packets on a command stream, and drives one 2,048 x 2,048 panel over a valid/ready pixel stream at one
+pixel per clk_core cycle. The chip carries two instances, one per eye. Each is hardened flat in ASAP7 with its twelve
+``fakeram_256x128`` SRAMs inside. The RTL is frozen from commit 6d6eb18 (f275f73 changed only a simulation assertion),
+and its floorplan fixes the die at 327.456 x 166.320 um (core 323.136 x 162.000 um).
 
 The design is described in doc/specification.rst, and each port, packet and status bit, with its timing, in
 doc/interface.rst. These notes cover what the chip must provide and what it receives.

@@ -316,8 +316,9 @@ as follows:
 
 The plan sized the core at 302 um x 151 um from an estimate of 7,000 um2 of cells. Trial synthesis replaced it.
 
-The RTL is frozen from commit 6d6eb18, the last commit that changed ``rtl/``. Its floorplan (run place-4) fixes the
-outline, which joins the locked limits:
+The RTL is frozen from commit 6d6eb18. The one later change, f275f73, sizes the pipeline-depth assertion by
+``LAYERS`` and synthesizes to the same netlist (run layers3-1). Its floorplan (run place-4) fixes the outline, which
+joins the locked limits:
 
 .. list-table::
    :header-rows: 1
