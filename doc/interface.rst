@@ -119,7 +119,10 @@ NoC reset alone (``rst_noc_n``)
    set only if a line start is actually delayed. Configuration and the raster position are kept.
 
 Both clock-domain crossing FIFOs are emptied while either domain is in reset, and neither side uses them again until
-both sides have seen the other's pointers at zero.
+both sides have seen the other's pointers at zero. ``axi_rready`` is not held low for that clear handshake. It falls at
+the third ``clk_noc`` edge after ``rst_noc_n`` falls and rises at the fourth edge after ``rst_noc_n`` rises (each one edge
+later when the synchronizer's first stage resolves late), before the handshake has ended. While the handshake of either domain's reset runs, ``axi_rready`` is high whatever the return
+FIFO's room, and the beats it takes then are dropped, so a core reset does not lower it.
 
 The first word offered in the first cycle after a reset ends is not lost: the sender holds it until ``cmd_ready`` (or
 ``axi_rready``, ``axi_arready``) accepts it.
@@ -294,7 +297,8 @@ use, except after a NoC reset. Rows for a frame that does not follow, because ``
 be read. A burst is outstanding from the cycle in which its address is presented
 (``axi_arvalid`` high) until its last beat is accepted. At most 24 bursts are outstanding at once, of which at most 8
 are periphery bursts. ``axi_rready`` is high whenever the NoC side is out of reset and the
-return FIFO has room.
+return FIFO has room, and also, whatever the room, while a clear handshake runs or the NoC side drops the beats of
+bursts issued before a core reset.
 
 Read data may interleave between IDs and returns in order within an ID. A beat whose ``axi_rresp`` is 2 or 3 (SLVERR,
 DECERR) is written as 8 transparent black pixels (all bytes zero) and sets ``axi_error``. A beat whose data is dropped
