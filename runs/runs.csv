@@ -90,3 +90,4 @@ spare-6-meco-m5,2026-12-24,6d6eb18+patch,76663a6,metal-only route of spare-6's d
 ci-26,2026-12-24,6d6eb18,7a1292a,CI from a clean clone with the M2-to-M5 metal-only route records (passed; 693 s),-,-,-,-,-,,,,,,,ci-24.rst
 layers3-1,2026-12-24,f275f73,f275f73,three-layer run with assertions (passes; fails on 402a422's RTL) and synthesis of f275f73 against 402a422 (identical but for src attributes),-,-,-,-,-,,,,,,,layers3-1.rst
 docs-1,2026-12-24,f275f73,-,document corrections checked against the RTL; axi_rready reset sweep (21100 Verilator runs): 4 edges after rst_noc_n rises and never held low by a handshake,-,-,-,-,-,,,,,,,docs-1.rst
+ci-27,2026-12-24,f275f73,da625d7,CI from a clean clone with the three-layer run and the patch check (passed; 788 s),-,-,-,-,-,,,,,,,ci-27.rst
