@@ -133,30 +133,34 @@ Clock latency at the registers
 
 For balancing the chip's clock spine: the delay from each clock port to the clock pins of the block's registers,
 read on the routed database with its extracted parasitics, each corner in a session of its own and without a
-driving cell on the port (``compositor_<corner>_latency.txt`` in the hand-off). Both databases' figures are from run
-release-4 (release 1.1), the ECO database's with the kit update's extraction; its clk_noc latency is 150.2 / 180.3 /
-202.7 ps at the slow corner, 121.5 / 144.0 / 164.6 ps at the typical and 105.9 / 125.5 / 145.0 ps at the fast corner.
+driving cell on the port (``compositor_<corner>_latency.txt`` in the hand-off). The figures are from run release-5
+(release 1.2); the ECO databases' with the kit update's extraction. The metal-only ECO's differ from the kit-update
+ECO's by at most 0.2 ps.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 28 28 28
+   :widths: 16 21 21 21 21
 
    * - corner
-     - clk_core, frozen (10,428 sinks)
-     - clk_core, ECO
-     - clk_noc, frozen (2,424 sinks)
+     - clk_core, frozen (10,537 sinks)
+     - clk_core, kit-update ECO
+     - clk_noc, frozen (2,444 sinks)
+     - clk_noc, kit-update ECO
    * - slow (SS)
-     - 274.7 / 299.3 / 326.8 ps
-     - 281.5 / 305.5 / 329.0 ps
-     - 147.3 / 176.9 / 199.1 ps
+     - 259.3 / 295.6 / 323.7 ps
+     - 265.1 / 300.6 / 324.6 ps
+     - 163.3 / 188.1 / 213.5 ps
+     - 166.9 / 191.7 / 216.8 ps
    * - typical (TT)
-     - 223.5 / 240.3 / 268.2 ps
-     - 228.2 / 245.4 / 271.3 ps
-     - 119.3 / 141.4 / 161.6 ps
+     - 212.4 / 234.5 / 261.4 ps
+     - 216.8 / 238.6 / 263.9 ps
+     - 133.2 / 151.3 / 167.8 ps
+     - 136.1 / 154.2 / 171.2 ps
    * - fast (FF)
-     - 193.2 / 209.4 / 238.9 ps
-     - 197.4 / 213.9 / 242.6 ps
-     - 104.0 / 123.2 / 142.3 ps
+     - 182.9 / 202.3 / 229.6 ps
+     - 186.6 / 205.7 / 233.0 ps
+     - 117.7 / 132.5 / 150.6 ps
+     - 119.8 / 135.0 / 153.3 ps
 
 Each figure is minimum / mean / maximum. The port budgets count from the mean (Clocks section of
 doc/specification.rst), so the chip's clock should reach ``clk_core`` early by the mean at its corner. The Liberty
@@ -175,13 +179,13 @@ like the other ports. The kit-update ECO swaps cell flavours only, so both datab
 Hold margin for flat timing
 ---------------------------
 
-Hold inside the block is repaired to 10 ps of margin at global route and 6 ps by the hold ECO on the routed database
-(6 ps in the kit-update ECO too) in release 1.1; the flow of release 1.2 repairs input paths to 15 ps more at global
-route and aims at 7 ps in both hold ECOs (run spare-4's frozen base: +7.0 ps). The sign-off's worst hold slack is +6.1 ps at the fast corner on the frozen
-database and +6.4 ps on the ECO database (release-4; release 1.0 had +4.1 and +5.2 ps). The sign-off command's notes
-on closing report hold inside an ASAP7 block 4 to 6 ps worse in flat chip timing than alone, so both databases keep at least the upper end of that:
-the chip should still time the block flat (both netlists, a SPEF per instance) before
-tape-out and not rely on the timing views alone for hold. No flat chip-level run has been made here.
+Hold inside the block is repaired to 10 ps of margin at global route, with input paths repaired to 15 ps more, and
+to 7 ps by the hold ECO on the routed database and in the kit-update ECO. The sign-off's worst hold slack at the fast
+corner is +7.05 ps on the frozen base, +7.19 ps on the kit-update ECO and +6.94 ps on the metal-only ECO (run
+release-5, release 1.2; release 1.1 had +6.1 and +6.4 ps). The sign-off command's notes on closing report hold inside
+an ASAP7 block 4 to 6 ps worse in flat chip timing than alone, so every database keeps at least the upper end of
+that. The chip should still time the block flat (both netlists, a SPEF per instance) before tape-out and not rely on
+the timing views alone for hold. No flat chip-level run has been made here.
 
 What the block assumes
 ----------------------
@@ -210,14 +214,16 @@ What the block assumes
   assumption gives, by about 38 mW.
 - The limit of 3% static drop on each rail is shared out between the levels of the hierarchy, because their drops
   add. The block's figure is taken with ideal sources at the pad footprints on its own M9 straps, so it is this
-  level's part alone. The block uses 1.95% (VDD) and 1.61% (VSS) of the 3% (run release-4, frozen database; 1.96% and
-  1.62% on its ECO database), so the chip's grid, bumps and package have 1.05 and 1.39 points left.
+  level's part alone. The block uses 1.75% (VDD) and 1.37% (VSS) of the 3% (run release-5, release 1.2, frozen base; 1.76%
+  and 1.37% on both ECO databases), so the chip's grid, bumps and package have 1.24 and 1.63 points left, taking the
+  ECO databases' figures.
 
 Hand-off views
 --------------
 
 ``make handoff`` writes the views of each final routed database (``6_final.odb``), the frozen one into
-``build/compositor/handoff`` and the kit-update ECO's into ``build/eco/handoff``, and writes them again whenever the
+``build/compositor/handoff``, the kit-update ECO's into ``build/eco/handoff`` and the metal-only ECO's into
+``build/meco/handoff``, and writes them again whenever the
 database changes. The target fails if any view is missing or empty.
 
 .. list-table::
@@ -282,8 +288,11 @@ sees the spares as constant logic that drives nothing. Release 1.1's views have 
 Not yet done
 ------------
 
-- Both databases are signed off in release-4 (release 1.1, commit cc9eac8), and their views were written in that run.
-  The ECO database differs from the frozen one by 36 threshold-voltage swaps and nothing else: no cell is added,
-  moved or removed and no net is routed again (the sign-off's frozen check, with the goal nets_rerouted = 0); its
-  ports, pins, pin order, outline, macros and the place of every cell are those of the frozen database.
+- The three databases are signed off in release-5 (release 1.2, commit f275f73), and their views were written in
+  that run. The kit-update ECO's database differs from the frozen base by 25 threshold-voltage swaps and nothing
+  else: no cell is added, moved or removed and no net is routed again (the sign-off's frozen check, with the goal
+  nets_rerouted = 0). The metal-only ECO's database differs from the kit-update ECO's only in the wiring of 350 nets
+  in metal and vias, which put 223 spare cells to use: no cell is added, removed, moved or resized, and its base
+  layers, clock tree, ports, pins, pin order and outline are unchanged (its frozen check). Its function is the
+  patched RTL's (the gaze clamp), not the frozen RTL's.
 - No chip-level trial (flat timing of two instances, a mirrored instance, the real bump map) has been run here.

@@ -1,5 +1,5 @@
 docs-1: corrections of the documents, checked against the RTL
-============================================================
+=============================================================
 
 No layout or sign-off run. Each correction of doc/interface.rst, doc/integration.rst, doc/specification.rst, the README
 and doc/design_review.rst (41fa855, b1b970b) was checked against the RTL of f275f73:

@@ -1,5 +1,5 @@
 layers3-1: the pipeline-depth assertion at LAYERS = 3
-====================================================
+=====================================================
 
 The assertion that checks the pixel pipeline's depth in ``compositor`` kept a 13-bit tag, the depth of a four-layer
 build. The over-blender takes two edges per layer, so a three-layer build loads ``pix_data`` at edge 11 and the

@@ -91,3 +91,4 @@ ci-26,2026-12-24,6d6eb18,7a1292a,CI from a clean clone with the M2-to-M5 metal-o
 layers3-1,2026-12-24,f275f73,f275f73,three-layer run with assertions (passes; fails on 402a422's RTL) and synthesis of f275f73 against 402a422 (identical but for src attributes),-,-,-,-,-,,,,,,,layers3-1.rst
 docs-1,2026-12-24,f275f73,-,document corrections checked against the RTL; axi_rready reset sweep (21100 Verilator runs): 4 edges after rst_noc_n rises and never held low by a handshake,-,-,-,-,-,,,,,,,docs-1.rst
 ci-27,2026-12-24,f275f73,da625d7,CI from a clean clone with the three-layer run and the patch check (passed; 788 s),-,-,-,-,-,,,,,,,ci-27.rst
+release-5,2026-12-24,f275f73,f275f73,make signoff from a clean clone (release 1.2): SIGNOFF PASS frozen 28 / kit-update ECO 29 / metal-only ECO 29; 5 h 16 min,14.9,0.0,,0.0,,0,0,12747.6,57.00,88371,21.79,release-5.rst
