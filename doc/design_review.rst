@@ -133,10 +133,10 @@ and a metal-only ECO) against the requirements, the interface specification, the
      - ``cmd_ready`` appeared unable to meet its 500 ps output delay behind a 310 ps clock tree.
      - none, not a fault
      - Port budgets count from the mean clock arrival at the registers, so the insertion delay cancels and the pin
-       register has 909 - 27 - 500 = 382 ps less OCV. The binding rule is that port registers lie within 5% of the period
-       of the mean arrival, with at least 30 ps allowed (45.5 ps on clk_core, 62.5 ps on clk_noc).
+       register has 909 - 27 - 500 = 382 ps less OCV. What binds is the port-skew rule of the specification, Clocks.
      - ``signoff run --early`` at placement holds the SDC's budgets. Slack and clock latencies at the ports are judged
-       only by the whole sign-off run on the routed database, which has not been run yet.
+       only by the whole sign-off run on the routed database (run release-5: port skew at most 15.4 ps on clk_core and
+       23.2 ps on clk_noc).
    * - 17
      - The latest clk_core sink arrives at 365.1 ps at the slow corner before routing (an SRAM pin, the latest
        register 363.7 ps), against the 350 ps limit. The trunk and H-tree take 198 ps, balancing to the latest branch

@@ -545,8 +545,8 @@ port budgets leave inside the block:
      - 10,000 - 27 - 4,000 = 5,973 ps
 
 Each port has its register next to its pin, with at most a gate between, so these leave ample room. What binds is
-that each port register lies within 30 ps of its clock's mean arrival, which the local trees must hold at the pin
-registers on all four edges.
+that each port register lies within 5% of the period of its clock's mean arrival, with at least 30 ps allowed (45.5 ps
+on ``clk_core``, 62.5 ps on ``clk_noc``), which the local trees must hold at the pin registers on all four edges.
 
 Scan
 ----
