@@ -35,7 +35,7 @@ export SYNTH_ARGS = -noabc
 export ADDER_MAP_FILE =
 export POST_SYNTH_TCL = $(FLOW_SCRIPTS)/synth_units.tcl
 # Arrays become registers under their RTL names before synthesis can merge them into wider words.
-export SYNTH_CANONICALIZE_TCL = $(FLOW_SCRIPTS)/synth_memories.tcl
+export SYNTH_CANONICALIZE_TCL = $(FLOW_SCRIPTS)/synth_canonicalize.tcl
 
 # FLOORPLAN
 # The outline is frozen at the one that place-4 derived from the frozen RTL's netlist. Deriving it again from a later

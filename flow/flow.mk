@@ -35,7 +35,7 @@ FLOW_STAMP = $(FLOW_PYTHON) $(FLOW_DIR)/scripts/stage_stamp.py --stamps $(FLOW_B
 # Synthesis takes only the clk_core period from the SDC. The floorplan and placement steps read the SDC afresh.
 FLOW_SYNTH_PERIOD = $(shell sed -n 's/^set core_period \([0-9.]*\).*/\1/p' $(FLOW_DIR)/constraints/compositor.sdc)
 FLOW_SYNTH_INPUTS = --sections DESIGN LIBRARIES SYNTHESIS --files $(FLOW_RTL) $(FLOW_DIR)/scripts/synth_units.tcl \
-  $(FLOW_DIR)/scripts/synth_memories.tcl --text "$(FLOW_SYNTH_PERIOD)" "$(FLOW_DONT_USE_PLACE)" "$(FLOW_ORFS_ARGS)" --tools
+  $(FLOW_DIR)/scripts/synth_canonicalize.tcl --text "$(FLOW_SYNTH_PERIOD)" "$(FLOW_DONT_USE_PLACE)" "$(FLOW_ORFS_ARGS)" --tools
 FLOW_FLOORPLAN_INPUTS = --after synth --sections FLOORPLAN --files $(FLOW_DIR)/constraints/compositor.sdc \
   $(FLOW_DIR)/scripts/outline.tcl \
   $(FLOW_DIR)/scripts/pins.tcl $(FLOW_DIR)/scripts/scan_swap.tcl $(FLOW_DIR)/scripts/macro_place.tcl \
@@ -45,7 +45,8 @@ FLOW_GLOBAL_PLACE_INPUTS = --after floorplan --sections PLACEMENT --files $(FLOW
 FLOW_PLACE_INPUTS = --after global_place --files $(FLOW_DIR)/scripts/read_constraints.tcl \
   $(FLOW_DIR)/scripts/detail_place_post.tcl
 
-.PHONY: synth floorplan global-place place placed-timing place-picture flow-ci flow-ci-selftest floorplan-facts \
+.PHONY: synth synth-names synth-names-selftest floorplan global-place place placed-timing place-picture flow-ci \
+  flow-ci-selftest floorplan-facts \
   check-floorplan check-floorplan-selftest
 
 # $(1) stamp, $(2) database the stage leaves, $(3) stamp inputs, $(4) ORFS targets, $(5) ORFS clean target
@@ -81,6 +82,24 @@ place: global-place
 	$(call FLOW_STAGE,place,$(FLOW_BUILD)/3_place.odb,$(FLOW_PLACE_INPUTS),do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc,)
 
 # CHECKS
+# LANE NAMES
+# The four-layer netlist names its lanes u_lane_0 to u_lane_3, as the floorplan, clock-tree and unit-count scripts
+# and the released databases do, with no name of the generate block that holds the fourth lane
+# (flow/scripts/synth_canonicalize.tcl takes it out). The self-test puts the block's name back on the fourth lane.
+synth-names: synth
+	$(FLOW_PYTHON) $(FLOW_DIR)/scripts/lane_names.py $(FLOW_BUILD)/1_2_yosys.v
+
+synth-names-selftest: synth
+	mkdir -p $(FLOW_BUILD)/objects
+	sed 's/^\(  \\layer_lane\$$compositor\.\)u_lane_3  u_lane_3 (/\1g_lane_3.u_lane_3  \\g_lane_3.u_lane_3  (/' \
+	  $(FLOW_BUILD)/1_2_yosys.v > $(FLOW_BUILD)/objects/lane_names_bad.v
+	! cmp -s $(FLOW_BUILD)/1_2_yosys.v $(FLOW_BUILD)/objects/lane_names_bad.v
+	! $(FLOW_PYTHON) $(FLOW_DIR)/scripts/lane_names.py $(FLOW_BUILD)/objects/lane_names_bad.v \
+	  > $(FLOW_BUILD)/objects/lane_names_bad.txt
+	grep -q "^lane_names: lane instances in compositor: " $(FLOW_BUILD)/objects/lane_names_bad.txt
+	grep -q "^lane_names: 2 names keep a generate block's name" $(FLOW_BUILD)/objects/lane_names_bad.txt
+	@echo "synth-names-selftest: the check fails a netlist whose fourth lane keeps its generate block's name"
+
 # flow-ci reads the database after global placement. Its own reports and log are removed first, so that a check that
 # does not run leaves nothing to pass on.
 PLACED_ODB = $(FLOW_BUILD)/3_3_place_gp.odb

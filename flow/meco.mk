@@ -37,7 +37,7 @@ $(MECO_SYNTH_BUILD)/objects/fakeram_256x128_fast.lib: $(FLOW_FAST_SRAM_LIB)
 
 meco-synth: meco-source $(MECO_SYNTH_BUILD)/objects/fakeram_256x128_fast.lib
 	@$(MECO_STAMP) check meco_synth $(MECO_SYNTH_BUILD)/1_2_yosys.v --sections DESIGN LIBRARIES SYNTHESIS \
-	  --files $(MECO_RTL_FILES) $(FLOW_DIR)/scripts/synth_units.tcl $(FLOW_DIR)/scripts/synth_memories.tcl \
+	  --files $(MECO_RTL_FILES) $(FLOW_DIR)/scripts/synth_units.tcl $(FLOW_DIR)/scripts/synth_canonicalize.tcl \
 	  --text "$(FLOW_SYNTH_PERIOD)" "$(FLOW_DONT_USE_PLACE)" "$(FLOW_ORFS_ARGS)" --tools; status=$$?; \
 	if [ $$status -eq 0 ]; then \
 	  echo "meco_synth: inputs unchanged, keeping $(MECO_SYNTH_BUILD)/1_2_yosys.v"; \

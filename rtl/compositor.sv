@@ -262,6 +262,8 @@ module compositor #(
   );
 
   // WRITE BUS BRANCHES
+  // The west branch serves layers 0 and 1, the east branch the layers from 2 up that the build has.
+  localparam logic [3:0] LAYER_SET = 4'((1 << LAYERS) - 1);
   logic         west_valid;
   logic [1:0]   west_layer;
   logic [1:0]   west_sram;
@@ -274,7 +276,7 @@ module compositor #(
   logic [127:0] east_data;
 
   write_branch #(
-    .LAYER_MASK (4'b0011)
+    .LAYER_MASK (4'b0011 & LAYER_SET)
   ) u_write_west (
     .clk         (clk_core),
     .rst         (rst_core),
@@ -292,7 +294,7 @@ module compositor #(
   );
 
   write_branch #(
-    .LAYER_MASK (4'b1100)
+    .LAYER_MASK (4'b1100 & LAYER_SET)
   ) u_write_east (
     .clk         (clk_core),
     .rst         (rst_core),
@@ -382,28 +384,31 @@ module compositor #(
     .read_sof      (read_sof[2])
   );
 
-  layer_lane #(
-    .LAYER (3)
-  ) u_lane_3 (
-    .clk           (clk_core),
-    .rst           (rst_core),
-    .scan_en       (scan_en),
-    .pixel_valid   (pixel_valid),
-    .pixel_x       (pixel_x),
-    .pixel_y       (pixel_y),
-    .layer_enable  (frame_enable[3]),
-    .blend         (current_blend[3]),
-    .view          (current_view),
-    .inset_x0      (current_inset_x0),
-    .inset_y0      (current_inset_y0),
-    .write_valid   (east_valid),
-    .write_layer   (east_layer),
-    .write_sram    (east_sram),
-    .write_address (east_address),
-    .write_data    (east_data),
-    .layer_pixel   (layer_pixels[3]),
-    .read_sof      (read_sof[3])
-  );
+  // The fourth lane and its three SRAMs exist only in a four-layer build.
+  if (LAYERS > 3) begin : g_lane_3
+    layer_lane #(
+      .LAYER (3)
+    ) u_lane_3 (
+      .clk           (clk_core),
+      .rst           (rst_core),
+      .scan_en       (scan_en),
+      .pixel_valid   (pixel_valid),
+      .pixel_x       (pixel_x),
+      .pixel_y       (pixel_y),
+      .layer_enable  (frame_enable[3]),
+      .blend         (current_blend[3]),
+      .view          (current_view),
+      .inset_x0      (current_inset_x0),
+      .inset_y0      (current_inset_y0),
+      .write_valid   (east_valid),
+      .write_layer   (east_layer),
+      .write_sram    (east_sram),
+      .write_address (east_address),
+      .write_data    (east_data),
+      .layer_pixel   (layer_pixels[3]),
+      .read_sof      (read_sof[3])
+    );
+  end
 
   // OVER BLEND AND OUTPUT
   logic        out_valid;
