@@ -25,7 +25,8 @@ include flow/handoff.mk
 
 # CI ENTRY
 # CI runs these side by side. The three sign-off runs take 7 of the 15 cores and the flow takes 8 threads.
-test: model-test four-state four-state-selftest layers3 layers3-selftest meco-patch-check vt-share-selftest \
+test: model-test four-state four-state-selftest layers3 layers3-selftest layers3-elaborate layers3-elaborate-selftest \
+  meco-patch-check synth-names synth-names-selftest vt-share-selftest \
   kit-update-selftest bench coverage mutants flow-ci flow-ci-selftest early check-floorplan check-floorplan-selftest vt-share
 
 model-test:
