@@ -138,6 +138,10 @@ scheduler and over-blender (an estimated 63,000 cells left), but also three of t
 = 4 and take these counts in place of the estimate. They lie within the specification's limit of 100,000 cells, which
 leaves about 22,000 cells for the clock trees, hold buffers and repair. After the seam blender gained a register copy
 for each channel (6d6eb18), synthesis counts 79,334 cells and 12,946 flip-flops and clock gates (run place-4).
+At ``LAYERS`` = 3 the top has three lanes and nine SRAMs: the fourth lane stands in a generate block that only a
+four-layer build has, where synthesis still names it ``u_lane_3`` (``flow/scripts/synth_canonicalize.tcl``).
+No three-layer design has been synthesized through the flow or laid out; ``make layers3-elaborate`` reads it with the
+flow's front end (run layers3-2).
 
 Line buffers and fetch
 ----------------------
@@ -316,9 +320,9 @@ as follows:
 
 The plan sized the core at 302 um x 151 um from an estimate of 7,000 um2 of cells. Trial synthesis replaced it.
 
-The RTL is frozen from commit 6d6eb18. The one later change, f275f73, sizes the pipeline-depth assertion by
-``LAYERS`` and synthesizes to the same netlist (run layers3-1). Its floorplan (run place-4) fixes the outline, which
-joins the locked limits:
+The RTL is frozen from commit 6d6eb18. Two later changes synthesize to the same four-layer netlist: f275f73 sizes
+the pipeline-depth assertion by ``LAYERS`` (run layers3-1), and 363e5df builds the fourth lane only at four layers
+(run layers3-2). Its floorplan (run place-4) fixes the outline, which joins the locked limits:
 
 .. list-table::
    :header-rows: 1

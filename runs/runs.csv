@@ -92,3 +92,4 @@ layers3-1,2026-12-24,f275f73,f275f73,three-layer run with assertions (passes; fa
 docs-1,2026-12-24,f275f73,-,document corrections checked against the RTL; axi_rready reset sweep (21100 Verilator runs): 4 edges after rst_noc_n rises and never held low by a handshake,-,-,-,-,-,,,,,,,docs-1.rst
 ci-27,2026-12-24,f275f73,da625d7,CI from a clean clone with the three-layer run and the patch check (passed; 788 s),-,-,-,-,-,,,,,,,ci-27.rst
 release-5,2026-12-24,f275f73,f275f73,make signoff from a clean clone (release 1.2): SIGNOFF PASS frozen 28 / kit-update ECO 29 / metal-only ECO 29; 5 h 16 min,14.9,0.0,,0.0,,0,0,12747.6,57.00,88371,21.79,release-5.rst
+layers3-2,2026-12-24,363e5df,363e5df,LAYERS = 3 elaborates with 3 lanes / 9 SRAMs (fails on 4f35477's RTL); four-layer synthesis identical to release-5's but for src attributes; signoff rtl item passes on the three release-5 databases,-,-,-,-,-,,,,,,,layers3-2.rst
