@@ -111,3 +111,7 @@ more registers and compare points than in release-5 with f275f73's RTL (13,571 a
 against 40,560 points), where the lane's registers carried the netlist's names; why the count rises was not traced.
 The equiv item, which compares each final netlist with ``files.synth``, was not run again: that netlist is release-5's
 ``1_2_yosys.v`` and the flow now writes it again, as above.
+
+The CI run ci-28 (clean clone of c70e5f0, 8 flow threads) synthesized the design again and placed it globally; its
+netlist equals release-5's but for ``src`` attributes, and its globally placed database, written as DEF, equals
+release-5's byte for byte. The stages after global placement were not run.

@@ -93,3 +93,4 @@ docs-1,2026-12-24,f275f73,-,document corrections checked against the RTL; axi_rr
 ci-27,2026-12-24,f275f73,da625d7,CI from a clean clone with the three-layer run and the patch check (passed; 788 s),-,-,-,-,-,,,,,,,ci-27.rst
 release-5,2026-12-24,f275f73,f275f73,make signoff from a clean clone (release 1.2): SIGNOFF PASS frozen 28 / kit-update ECO 29 / metal-only ECO 29; 5 h 16 min,14.9,0.0,,0.0,,0,0,12747.6,57.00,88371,21.79,release-5.rst
 layers3-2,2026-12-24,363e5df,363e5df,LAYERS = 3 elaborates with 3 lanes / 9 SRAMs (fails on 4f35477's RTL); four-layer synthesis identical to release-5's but for src attributes; signoff rtl item passes on the three release-5 databases,-,-,-,-,-,,,,,,,layers3-2.rst
+ci-28,2026-12-24,363e5df,c70e5f0,CI from a clean clone with the front-end elaboration and the lane-name check (passed; 644 s); its global placement equals release-5's as DEF,-,-,-,-,-,,,,,,,ci-28.rst
