@@ -190,12 +190,15 @@ the timing views alone for hold. No flat chip-level run has been made here.
 What the block assumes
 ----------------------
 
-- NoC read latency is at most 400 ns from an accepted address to its first beat. The latency runs from the accepted
-  address to the first beat, when no other burst's beats are ahead of it; the beats of bursts in flight then follow at
-  up to one per clk_noc cycle as ``axi_rready`` allows. The block is sized for that figure, with the worst inset fill
-  landing 1.33 us into its 1.862 us line. Above it, lines start late. With four layers every odd line is late from
-  about 0.5 us, because the periphery bursts due at that line wait behind its inset data, which wins the deadline
-  tie, and the core side takes fill data at no more than 13.2 GB/s (doc/specification.rst, Fetch scheduler).
+- The memory and interconnect stay within the limits stated in doc/interface.rst, Memory and AXI reads: ``axi_arready``
+  takes each address within 16 clk_noc cycles of its first presentation, and the burst's first beat follows within
+  400 ns of acceptance when no other burst's beats are ahead of it. The block is sized for these limits, with the worst
+  inset fill landing 1.33 us into its 1.862 us line. Beyond them lines start late but stay right. With four layers every
+  odd line is late from a first-beat latency of about 0.5 us, because the periphery bursts due at that line wait behind
+  its inset data, which wins the deadline tie, and the core side takes fill data at no more than 13.2 GB/s
+  (doc/specification.rst, Fetch scheduler). In run docs-2, with four layers and the inset at the top of the frame, an
+  address channel that took each address 28 clk_noc cycles after its presentation made lines late; at 27 cycles every
+  line was on time; the stated 16 cycles keep a margin below that edge.
 - The interconnect returns read data in order for each ``arid``, as AXI4 requires, and may interleave IDs. The
   block's bursts stay inside one 512-byte block, so none crosses a 4 KiB page.
 - The display interface paces output by ``pix_ready``. A frame needs 3.81 ms of the 8.33 ms at 120 Hz.

@@ -269,14 +269,14 @@ transfers of its pixels 2,015 and 2,047 at the port, and a change of ``run`` in 
 
 A line starts when every enabled layer's source rows for it are in the line buffers. Until then the raster waits, and
 ``late_line`` is set, except for line 0 of the first frame after ``run`` rises or after a core reset. That line 0 waits
-for the periphery rows 0 and 1 and the inset row 0 of every enabled layer, so that line 1 is not late at the stated
-memory latency. With the memory within its stated latency and any pattern of ``pix_ready``, ``late_line`` stays clear. Once a line has
-started, its pixels are issued in order, in groups of four on consecutive cycles, each group when the output FIFO
-(32 pixels) has room for four. ``pix_valid`` stays high from a line's first pixel to its last. A full FIFO delays the
-issue but does not set ``late_line``. ``late_line`` is set only when the output FIFO has room for the line's first four
-pixels and a fill for the line is incomplete. With ``pix_ready`` held high and the memory answering within its stated latency, the
-first pixels of consecutive lines transfer exactly 2,048 cycles apart. With no layer enabled every pixel is the
-background colour.
+for the periphery rows 0 and 1 and the inset row 0 of every enabled layer, so that line 1 is not late with the memory
+and interconnect within their stated limits. Within those limits and with any pattern of ``pix_ready``, ``late_line``
+stays clear. Once a line has started, its pixels are issued in order, in groups of four on consecutive cycles, each
+group when the output FIFO (32 pixels) has room for four. ``pix_valid`` stays high from a line's first pixel to its
+last. A full FIFO delays the issue but does not set ``late_line``. ``late_line`` is set only when the output FIFO has
+room for the line's first four pixels and a fill for the line is incomplete. With ``pix_ready`` held high and the memory
+and interconnect within their stated limits, the first pixels of consecutive lines transfer exactly 2,048 cycles apart.
+With no layer enabled every pixel is the background colour.
 
 Memory and AXI reads
 --------------------
@@ -302,10 +302,11 @@ bursts issued before a core reset.
 
 Read data may interleave between IDs and returns in order within an ID. A beat whose ``axi_rresp`` is 2 or 3 (SLVERR,
 DECERR) is written as 8 transparent black pixels (all bytes zero) and sets ``axi_error``. A beat whose data is dropped
-after a core reset, or that a reset empties from the return FIFO, sets no flag. The block assumes a read latency of at
-most 400 ns. The latency runs from the accepted address to the first beat, when no other burst's beats are ahead of
-it; the beats of bursts in flight then follow at up to one per clk_noc cycle as ``axi_rready`` allows. A slower memory
-makes lines late but never wrong.
+after a core reset, or that a reset empties from the return FIFO, sets no flag. The block assumes that ``axi_arready``
+takes each address within 16 clk_noc cycles of the cycle in which ``axi_arvalid`` first presents it, and that the
+burst's first beat follows within 400 ns of acceptance, when no other burst's beats are ahead of it; the beats of bursts
+in flight then follow at up to one per clk_noc cycle as ``axi_rready`` allows. These are the stated limits of the memory
+and interconnect. A slower memory or interconnect makes lines late but never wrong.
 
 Pixel arithmetic
 ----------------

@@ -214,7 +214,9 @@ words it will write are free: an inset burst from the start of line y, and a per
 Requests cross to clk_noc in a small request FIFO, and return beats (data, ``rresp``, ``rid``, ``rlast``) cross back in
 a 256-bit data FIFO of 8 entries.
 
-We size the in-flight limits against an assumed NoC read latency of at most 400 ns to the first beat:
+We size the in-flight limits against an assumed NoC read latency of at most 400 ns from an accepted address to its
+first beat, with each address taken within 16 clk_noc cycles of its presentation (doc/interface.rst, Memory and AXI
+reads):
 
 - To keep the drain busy through that latency, 0.4 us x 13.2 GB/s = 5,280 B, or 11 bursts of 512 B, must be in flight.
   The cap of 24 leaves room above that, and bounds the outstanding data at 24 x 512 B = 12 KiB.
