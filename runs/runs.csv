@@ -95,3 +95,4 @@ release-5,2026-12-24,f275f73,f275f73,make signoff from a clean clone (release 1.
 layers3-2,2026-12-24,363e5df,363e5df,LAYERS = 3 elaborates with 3 lanes / 9 SRAMs (fails on 4f35477's RTL); four-layer synthesis identical to release-5's but for src attributes; signoff rtl item passes on the three release-5 databases,-,-,-,-,-,,,,,,,layers3-2.rst
 ci-28,2026-12-24,363e5df,c70e5f0,CI from a clean clone with the front-end elaboration and the lane-name check (passed; 644 s); its global placement equals release-5's as DEF,-,-,-,-,-,,,,,,,ci-28.rst
 docs-2,2026-12-25,8ae2b3b,8ae2b3b,"address-channel limit: four layers, 400 ns first beat; lines on time with axi_arready up to 27 clk_noc cycles after presentation, late at 28; 16 holds over the whole frame and with random pix_ready",-,-,-,-,-,,,,,,,docs-2.rst
+ci-29,2026-12-25,78f450b,78f450b,CI from a clean clone after the address-channel limit in the documents (passed; 745 s),-,-,-,-,-,,,,,,,ci-29.rst
